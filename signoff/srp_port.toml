@@ -99,7 +99,7 @@ model = ["tb/sram_fault_pkg.sv", "tb/models/fakeram_256x128.v"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "Flip-flops become scan flip-flops ahead of placement and are stitched into four chains after it. The clock gates that synthesis adds take scan_en on their test enable at the same step."
+reason = "Flip-flops become scan flip-flops ahead of placement and are stitched into four chains after it."
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -1,5 +1,5 @@
 # ============================================================================
-# synth.tcl : Yosys synthesis with clock gates
+# synth.tcl : Yosys synthesis for scan-ready flip-flops
 # ============================================================================
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
@@ -25,16 +25,6 @@ if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
   techmap
   opt -fast -purge
 }
-
-# ----------------------------------------------------------------------------
-# Clock gates
-# ----------------------------------------------------------------------------
-# The scan enable of every gate is tied low here and joined to scan_en when
-# the flip-flops are swapped for scan flip-flops ahead of placement.
-set vt_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
-clockgate -pos ICGx1_ASAP7_75t_$vt_tag ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:ICGx1_ASAP7_75t_$vt_tag
 
 # ----------------------------------------------------------------------------
 # Flip-flops and logic

@@ -34,7 +34,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_SCRIPT           = flow/common/synth.tcl
 export SYNTH_ARGS            ?= -noabc
 export ADDER_MAP_FILE        ?=
-export CLOCK_GATE_MIN_FLOPS  ?= 4
 
 # ABC's area script gave the smaller netlist, fewer SLVT cells and the better
 # placed timing of the two scripts tried on the same RTL.

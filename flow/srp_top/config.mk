@@ -34,4 +34,3 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_SCRIPT           = flow/common/synth.tcl
 export SYNTH_ARGS            ?= -noabc
 export ADDER_MAP_FILE        ?=
-export CLOCK_GATE_MIN_FLOPS  ?= 4
