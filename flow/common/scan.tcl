@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 # Every DFFHQN becomes the SDFH of the same drive and threshold, under the
 # same name. SE goes to the scan enable port, and SI stays open until the
-# chains are stitched after placement. The clock gates' SE pins, tied low by
-# synthesis, move to the scan enable as well so that shift reaches every flop.
+# chains are stitched after placement. The clock gates' SE pins move to the
+# scan enable as well, so that shift reaches every flop.
 proc swap_scan_flops {enable_port} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -176,8 +176,43 @@ proc connect_chain {chain order} {
     }
   }
 
+  # The RTL ties each scan_out low. The tie, and any buffer synthesis put
+  # after it, would stay behind on a net named after the port and drive it
+  # a second time in the written netlist, so that logic is removed.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  if {$tied ne "NULL"} {
+    remove_dead_net $tied
+  }
   remove_unloaded_ties
+}
+
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
 }
