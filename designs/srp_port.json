@@ -1,7 +1,6 @@
 {
   "top": "srp_port",
   "files": [
-    "rtl/common/clock_gate.sv",
     "rtl/common/mbist_collar.sv",
     "rtl/common/mbist_engine.sv",
     "rtl/common/sram_256x128.sv",

@@ -292,8 +292,8 @@ cycle. The status merge holds partition 0's ``dsc_ready`` low while it sends a
 status descriptor, and it stores no partition descriptor. A payload therefore
 cannot overtake its descriptor.
 
-Clock gates, synchronisers and SRAMs are instantiated only through the
-wrappers ``clock_gate``, ``sync_cell``, ``sram_256x64`` and ``sram_256x128``.
+Synchronisers and SRAMs are instantiated only through the wrappers
+``sync_cell``, ``sram_256x64`` and ``sram_256x128``.
 
 3.2 Descriptor latency
 ----------------------
@@ -339,6 +339,10 @@ pin on its north edge and the top's registers. Each partition builds its own
 tree. The top's tree is balanced to the partitions' insertion delay, which
 keeps the clock arrival at all registers of the partitions and the top within
 100 ps. The tck tree serves only tap_ctrl at the north end of the column.
+
+The design has no clock gates. Registers with an enable take a multiplexer,
+so each level's tree is one register tree, and every SRAM is fed by a buffer
+of its own from the branch above its nearest register's leaf buffer.
 
 4.2 Modes
 ---------
@@ -546,10 +550,9 @@ every 0.19 um. The partition's pins are placed as listed below.
 Edge        Pins
 =========== ======================================================================
 South, west ``ing_*``
-South, mid  ``lkp_*``, ``clr_*``, ``evt_*``, ``cfg_enable``, ``port_id``
+South, mid  ``lkp_*``, ``clr_*``, ``evt_*``, ``cfg_enable``, ``port_id``, ``bist_*``
 South, east ``egr_*``
-North       ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
-            ``bist_*``
+North       ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =========== ======================================================================
 
 5.4 Layers

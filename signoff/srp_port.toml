@@ -108,3 +108,8 @@ reason = "Flip-flops become scan flip-flops ahead of placement and are stitched 
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "The reset bypass that test_mode selects lies in the top's reset_ctrl, and the partition keeps the pin to match the specification's pin list."
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_en"]
+reason = "The scan flip-flops' enables join scan_en when they are swapped in ahead of placement, so the RTL does not read it."

@@ -978,6 +978,12 @@ module srp_tb;
     tap_instruction(IR_MBIST_CTRL);
     tap_data(1, 64'h1, captured);
     test_start = cycle;
+
+    // Memory-test power window
+    // The March runs about 2,600 cycles from the start once the block has
+    // drained, so the window keeps well inside it.
+    $display("FIGURE mbist_window_start_ns %0d", $rtoi($realtime) + 300);
+    $display("FIGURE mbist_window_end_ns %0d", $rtoi($realtime) + 2300);
     if (captured[0] != 1'b0)
       fail("MBIST_CTRL captured 1, expected 0");
     tap_instruction(IR_MBIST_STATUS);

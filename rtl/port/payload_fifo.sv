@@ -4,7 +4,6 @@
 module payload_fifo (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic         claim,
 
@@ -101,21 +100,13 @@ module payload_fifo (
   // Entry storage
   // ==========================================================================
 
-  // One clock gate per entry takes the place of an enable multiplexer on
-  // every bit. The gate is held open in scan shift.
   for (genvar index = 0; index < Depth; index++) begin : g_entry
-    logic   entry_clk;
     entry_t word;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (wr_en && write_index == 4'(index)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= {wr_seq, wr_last, wr_conn, wr_bytes, wr_data};
+    always_ff @(posedge clk) begin
+      if (wr_en && write_index == 4'(index)) begin
+        word <= {wr_seq, wr_last, wr_conn, wr_bytes, wr_data};
+      end
     end
 
     assign entry[index]       = word;

@@ -4,7 +4,6 @@
 module port_egress (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic         desc_valid,
   output logic         desc_ready,
@@ -41,15 +40,13 @@ module port_egress (
   // ==========================================================================
 
   // Output register and skid entry
-  // desc_ready comes from a flip-flop, and egr_dsc_ready reaches only a
-  // clock gate and a few control flip-flops.
+  // desc_ready comes from a flip-flop, and egr_dsc_ready reaches only the
+  // output register's load enable and a few control flip-flops.
   logic        desc_ready_q;
   logic        main_valid;
   logic        skid_valid;
   logic [99:0] main_desc;
   logic [99:0] skid_desc;
-  logic        main_clk;
-  logic        skid_clk;
 
   logic        accept;
   logic        pop;
@@ -77,29 +74,19 @@ module port_egress (
     end
   end
 
-  // Descriptor registers on gated clocks
+  // Descriptor registers
   // Each register loads whenever it is free, whether or not a descriptor is
   // offered, and the valid flags above say which contents count.
-  clock_gate u_desc_main_gate (
-    .clk         (clk),
-    .enable      (main_free),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
-
-  clock_gate u_desc_skid_gate (
-    .clk         (clk),
-    .enable      (~skid_valid),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    main_desc <= skid_valid ? skid_desc : {desc_seq, desc_data};
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      main_desc <= skid_valid ? skid_desc : {desc_seq, desc_data};
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_desc <= {desc_seq, desc_data};
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_desc <= {desc_seq, desc_data};
+    end
   end
 
   assign desc_ready    = desc_ready_q;
@@ -140,8 +127,6 @@ module port_egress (
   logic         data_pop;
   logic         data_free;
   logic         data_skid_next;
-  logic         data_clk;
-  logic         data_skid_clk;
 
   assign fifo_ready     = ~data_skid_valid;
   assign data_take      = fifo_valid & ~data_skid_valid;
@@ -159,34 +144,24 @@ module port_egress (
     end
   end
 
-  // Data registers on gated clocks
+  // Data registers
   // Both load whenever they are free, valid or not, so egr_ready drives the
-  // clock gate and two flags alone. last is qualified by the head's valid,
+  // load enable and two flags alone. last is qualified by the head's valid,
   // because an empty entry's flag is never reset and a control output must
   // not be unknown while idle.
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_free),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  clock_gate u_data_skid_gate (
-    .clk         (clk),
-    .enable      (~data_skid_valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_skid_clk)
-  );
-
-  always_ff @(posedge data_skid_clk) begin
-    data_skid <= {fifo_valid & fifo_last, fifo_conn, fifo_bytes, fifo_data};
+  always_ff @(posedge clk) begin
+    if (!data_skid_valid) begin
+      data_skid <= {fifo_valid & fifo_last, fifo_conn, fifo_bytes, fifo_data};
+    end
   end
 
-  always_ff @(posedge data_clk) begin
-    if (data_skid_valid) begin
-      {egr_last, egr_conn, egr_bytes, egr_data} <= data_skid;
-    end else begin
-      {egr_last, egr_conn, egr_bytes, egr_data} <= {fifo_valid & fifo_last, fifo_conn, fifo_bytes, fifo_data};
+  always_ff @(posedge clk) begin
+    if (data_free) begin
+      if (data_skid_valid) begin
+        {egr_last, egr_conn, egr_bytes, egr_data} <= data_skid;
+      end else begin
+        {egr_last, egr_conn, egr_bytes, egr_data} <= {fifo_valid & fifo_last, fifo_conn, fifo_bytes, fifo_data};
+      end
     end
   end
 

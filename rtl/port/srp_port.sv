@@ -666,7 +666,6 @@ module srp_port
   payload_fifo u_payload_fifo (
     .clk        (clk),
     .rst_n      (local_rst_n),
-    .scan_en    (scan_en),
     .claim      (sel_valid),
     .wr_en      (fifo_wr_en),
     .wr_data    (fifo_wr_data),
@@ -694,7 +693,6 @@ module srp_port
   port_egress u_egress (
     .clk           (clk),
     .rst_n         (local_rst_n),
-    .scan_en       (scan_en),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
     .desc_data     (desc_data),
