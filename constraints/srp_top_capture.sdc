@@ -84,7 +84,7 @@ set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 # A partition samples scan_in only while scan_en is high, which this mode
 # holds low, but its timing view cannot show that condition. The half-cycle
 # paths from the lockup latches into scan_in are timed in shift mode only.
-set_false_path -to [get_pins u_port*/scan_in*]
+set_false_path -through [get_pins u_port*/scan_in*]
 
 # ----------------------------------------------------------------------------
 # tck interface
