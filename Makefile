@@ -66,9 +66,9 @@ $(PORT_BUILD)/1_synth.v: $(PORT_BUILD)/stamps/1_synth
 # ----------------------------------------------------------------------------
 # OpenROAD stages
 # ----------------------------------------------------------------------------
-# $(1) stage, $(2) previous result, $(3) script
+# $(1) stage, $(2) previous result, $(3) script, $(4) further inputs
 define port_stage
-$(eval $(call content_stamp,$(PORT_BUILD)/stamps/$(1),$(2) flow/srp_port/$(3).tcl $(PORT_COMMON),$(PORT_SETTINGS)))
+$(eval $(call content_stamp,$(PORT_BUILD)/stamps/$(1),$(2) flow/srp_port/$(3).tcl $(4) $(PORT_COMMON),$(PORT_SETTINGS)))
 $(PORT_BUILD)/$(1).odb: $(PORT_BUILD)/stamps/$(1)
 	@mkdir -p $(PORT_BUILD)/reports
 	$(PORT_RUN) RUN_SCRIPT=flow/srp_port/$(3).tcl RUN_LOG_NAME_STEM=$(1)
@@ -126,3 +126,4 @@ clean-port:
 # ============================================================================
 -include flow/ci.mk
 -include flow/srp_port_route.mk
+-include flow/signoff.mk

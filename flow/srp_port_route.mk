@@ -1,7 +1,7 @@
 # ============================================================================
 # srp_port_route.mk : srp_port clock tree, routing and GDS
 # ============================================================================
-PORT_ROUTE_CORES ?= 6
+PORT_ROUTE_CORES ?= 8
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
@@ -12,7 +12,7 @@ PORT_ROUTE_CORES ?= 6
 PORT_PLACE_CORES := $(NUM_CORES)
 NUM_CORES        := $(PORT_ROUTE_CORES)
 
-$(eval $(call port_stage,4_1_cts,$(PORT_BUILD)/3_3_detail_place.odb,4_1_cts))
+$(eval $(call port_stage,4_1_cts,$(PORT_BUILD)/3_3_detail_place.odb,4_1_cts,flow/common/clock_feed.tcl))
 $(eval $(call port_stage,5_1_global_route,$(PORT_BUILD)/4_1_cts.odb,5_1_global_route))
 $(eval $(call port_stage,5_2_detail_route,$(PORT_BUILD)/5_1_global_route.odb,5_2_detail_route))
 

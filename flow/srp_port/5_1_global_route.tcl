@@ -49,13 +49,13 @@ if {[report_overflow $congestion_report] > 0} {
 estimate_parasitics -global_routing
 report_corner_timing $::env(BUILD_DIR)/reports/5_1_global_route_timing_before_repair.rpt
 
-# Slew and hold only. Setup repair on this design recomputes every delay at
-# each move, and its first pass at the clock tree stage gave no result in
-# ten minutes.
 global_route -start_incremental
 free_test_inputs
 repair_design
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -max_utilization 70
+hold_test_inputs
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_utilization 70
+free_test_inputs
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
 hold_test_inputs
 detailed_placement
 global_connect

@@ -3,6 +3,17 @@
 # ============================================================================
 source flow/common/stage.tcl
 open_stage 3_1_global_place.odb
+
+# ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell per constant, whose net then runs to flip-flops
+# across the partition. Each load gets its own tie beside it.
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
 free_test_inputs
 estimate_parasitics -placement
 
