@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mbist_gate.py : March C- memory test on a netlist through the TAP
+# mbist_gate.py : March C- memory test on a netlist
 # ============================================================================
-# Self-test: --selftest injects the u_port2.u_hdr_b fault but expects no
-# fail bit, and passes only if the check fails on that memory.
 import argparse
+import re
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -15,21 +14,33 @@ import gate_sim  # noqa: E402
 
 TAG = "MBIST_GATE"
 
-# Fail bit 3p + 2 is u_port p's u_hdr_b, and 12 + b is tag bank b.
+# At the top, fail bit 3p + k is memory k of u_port p and 12 + b is tag bank
+# b. At the partition, bit 0 is u_state, 1 u_hdr_a and 2 u_hdr_b.
 RUNS = {
-    "clean":       {"path": "",                "row": 0,   "bit": 0,   "value": 0, "expect": 0x0000},
-    "hdr_b_port2": {"path": "u_port2.u_hdr_b", "row": 37,  "bit": 100, "value": 1, "expect": 0x0100},
-    "tag_bank1":   {"path": "u_bank1",         "row": 200, "bit": 5,   "value": 0, "expect": 0x2000},
+    "srp_top": {
+        "clean":       {"path": "",                "row": 0,   "bit": 0,   "value": 0, "expect": 0x0000},
+        "state_port0": {"path": "u_port0.u_state", "row": 255, "bit": 63,  "value": 1, "expect": 0x0001},
+        "hdr_b_port2": {"path": "u_port2.u_hdr_b", "row": 37,  "bit": 100, "value": 1, "expect": 0x0100},
+        "tag_bank1":   {"path": "u_bank1",         "row": 200, "bit": 5,   "value": 0, "expect": 0x2000},
+    },
+    "srp_port": {
+        "clean":       {"path": "",                "row": 0,   "bit": 0,   "value": 0, "expect": 0x0},
+        "state":       {"path": "u_state",         "row": 0,   "bit": 0,   "value": 1, "expect": 0x1},
+        "hdr_a":       {"path": "u_hdr_a",         "row": 128, "bit": 127, "value": 0, "expect": 0x2},
+    },
 }
-SELFTEST = {"selftest": dict(RUNS["hdr_b_port2"], expect=0x0000)}
+# The self-test injects one of these faults but expects no fail bit, and
+# passes only if the check then reports that memory.
+SELFTEST_RUN = {"srp_top": "hdr_b_port2", "srp_port": "hdr_a"}
+BENCHES = {"srp_top": "mbist_gate_tb", "srp_port": "mbist_port_tb"}
 
 
 def run_one(out_dir, image, name, settings):
     plusargs = [f"+fault_row={settings['row']}", f"+fault_bit={settings['bit']}",
-                f"+fault_value={settings['value']}", f"+expect_fail={settings['expect']:04x}"]
+                f"+fault_value={settings['value']}", f"+expect_fail={settings['expect']:x}"]
     if settings["path"]:
         plusargs.insert(0, f"+fault_path={settings['path']}")
-    log = gate_sim.run_bench(out_dir, f"mbist_{name}", image, plusargs, timeout=3600)
+    log = gate_sim.run_bench(out_dir, f"mbist_{name}", image, plusargs, timeout=1200)
     lines = [line for line in log.splitlines() if line.startswith(TAG)]
     verdicts = [line for line in lines if line.startswith((f"{TAG} PASS", f"{TAG} FAIL"))]
     verdict = verdicts[-1] if verdicts else f"{TAG} FAIL: no verdict, see {out_dir}/mbist_{name}.log"
@@ -37,8 +48,9 @@ def run_one(out_dir, image, name, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="March C- memory test of srp_top through the TAP")
-    parser.add_argument("--netlist", type=Path, required=True, help="srp_top netlist")
+    parser = argparse.ArgumentParser(description="March C- memory test on a netlist")
+    parser.add_argument("--top", choices=sorted(BENCHES), default="srp_top")
+    parser.add_argument("--netlist", type=Path, required=True, help="netlist of the design given by --top")
     parser.add_argument("--port-netlist", type=Path, help="srp_port netlist, when the top netlist lacks it")
     parser.add_argument("--out", type=Path, required=True, help="output folder")
     parser.add_argument("--selftest", action="store_true", help="expect no fail bit with a fault injected")
@@ -46,21 +58,26 @@ def main():
 
     out_dir = gate_sim.project_path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
-    runs = SELFTEST if args.selftest else RUNS
+    runs = RUNS[args.top]
+    selftest_path = runs[SELFTEST_RUN[args.top]]["path"]
+    if args.selftest:
+        runs = {"selftest": dict(runs[SELFTEST_RUN[args.top]], expect=0)}
     try:
         netlist = gate_sim.project_path(args.netlist)
         gate_sim.require_file(netlist, "netlist")
         sources = [netlist]
-        if "module srp_port" not in netlist.read_text():
+        if not re.search(rf"^module {args.top}\b", netlist.read_text(), re.M):
+            raise gate_sim.CheckError(f"{netlist} has no module {args.top}")
+        if args.top == "srp_top" and not re.search(r"^module srp_port\b", netlist.read_text(), re.M):
             if args.port_netlist is None:
                 raise gate_sim.CheckError("the top netlist has no srp_port, so --port-netlist is needed")
             port_netlist = gate_sim.project_path(args.port_netlist)
             gate_sim.require_file(port_netlist, "partition netlist")
             sources.append(port_netlist)
 
-        cells = gate_sim.cell_library(out_dir)
-        bench = gate_sim.SRAM_MODELS + [gate_sim.GATE_DIR / "mbist_gate_tb.sv", cells] + sources
-        image = gate_sim.compile_bench(out_dir, "mbist", "mbist_gate_tb", bench)
+        cells = gate_sim.cell_library(out_dir, sources)
+        bench = gate_sim.SRAM_MODELS + [gate_sim.GATE_DIR / f"{BENCHES[args.top]}.sv", cells] + sources
+        image = gate_sim.compile_bench(out_dir, "mbist", BENCHES[args.top], bench)
 
         with ThreadPoolExecutor(max_workers=2) as pool:
             futures = {name: pool.submit(run_one, out_dir, image, name, settings) for name, settings in runs.items()}
@@ -78,11 +95,11 @@ def main():
 
     if args.selftest:
         lines, verdict = results["selftest"]
-        flagged = any("u_port2.u_hdr_b" in line and "NOT AS EXPECTED" in line for line in lines)
+        flagged = any(selftest_path in line and "NOT AS EXPECTED" in line for line in lines)
         if failed and flagged:
-            print(f"{TAG} SELFTEST PASS: the unexpected fail bit of u_port2.u_hdr_b was reported")
+            print(f"{TAG} SELFTEST PASS: the unexpected fail bit of {selftest_path} was reported")
             return 0
-        gate_sim.verdict_fail(f"{TAG} SELFTEST", "a fault in u_port2.u_hdr_b went unreported")
+        gate_sim.verdict_fail(f"{TAG} SELFTEST", f"a fault in {selftest_path} went unreported")
     if failed:
         gate_sim.verdict_fail(TAG, f"runs {', '.join(failed)} failed")
     print(f"{TAG} PASS: clean run and {len(runs) - 1} injected faults as expected")

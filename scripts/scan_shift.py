@@ -2,8 +2,6 @@
 # ============================================================================
 # scan_shift.py : scan chain trace and shift simulation
 # ============================================================================
-# Self-test: --selftest ties the SE pin of one flop in chain 1 low in a copy
-# of the netlist, and passes only if the shift of chain 1 fails.
 import argparse
 import re
 import sys
@@ -86,7 +84,7 @@ def parse_expression(items, module):
 def read_netlist(paths):
     modules = {}
     for path in paths:
-        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", Path(path).read_text(), flags=re.S)
+        text = re.sub(r"\(\*.*?\*\)|/\*.*?\*/|//[^\n]*", "", Path(path).read_text(), flags=re.S)
         for body in re.findall(r"\bmodule\b(.*?)\bendmodule\b", text, re.S):
             items = list(tokens(body))
             module = Module(items[0])
@@ -242,6 +240,7 @@ def trace(module, modules, start, cache):
     flops = 0
     inversions = 0
     latches = 0
+    segments = []
     while True:
         drivers = module.drivers.get(net, [])
         if net != start and len(drivers) != 1:
@@ -260,7 +259,8 @@ def trace(module, modules, start, cache):
             raise gate_sim.CheckError(f"{module.name} {start}: {detail} has {len(drivers)} drivers "
                                       f"({', '.join(drivers[:3])})")
         if stop == "out":
-            return {"out": detail, "flops": flops, "inversions": inversions, "latches": latches}
+            return {"out": detail, "flops": flops, "inversions": inversions, "latches": latches,
+                    "segments": segments}
         if stop == "flop":
             cell, name, pins = detail
             flops += 1
@@ -270,6 +270,7 @@ def trace(module, modules, start, cache):
                 raise gate_sim.CheckError(f"{module.name}: scan flop {name} drives nothing")
             continue
         cell, name, pin, pins = detail
+        segments.append({"instance": name, "pin": pin, "lockup": latch})
         key = (cell, pin)
         if key not in cache:
             cache[key] = trace(modules[cell], modules, pin, cache)
@@ -282,6 +283,17 @@ def trace(module, modules, start, cache):
         net = parse_expression(pins[outer_pin], module)[position]
 
 
+# Top chain i must enter segment i mod 4 of u_port(i div 4) once, through a
+# lockup latch, because the partition's clock tree is built apart.
+def check_crossing(chain, segments):
+    expected = (f"u_port{chain // 4}", f"scan_in[{chain % 4}]")
+    found = [(segment["instance"], segment["pin"]) for segment in segments]
+    if found != [expected]:
+        raise gate_sim.CheckError(f"chain {chain} passes {found or 'no partition'}, not {expected[0]} {expected[1]}")
+    if segments[0]["lockup"] < 1:
+        raise gate_sim.CheckError(f"chain {chain} enters {expected[0]} without a lockup latch")
+
+
 def trace_chains(modules, top):
     module = modules[top]
     for each in modules.values():
@@ -292,6 +304,8 @@ def trace_chains(modules, top):
         result = trace(module, modules, f"scan_in[{chain}]", cache)
         if result["out"] != f"scan_out[{chain}]":
             raise gate_sim.CheckError(f"scan_in[{chain}] reaches {result['out']}")
+        if top == "srp_top":
+            check_crossing(chain, result["segments"])
         chains.append(result)
     return chains
 
@@ -332,7 +346,7 @@ def broken_netlist(paths, modules, top, out_dir):
 # Shift simulation
 # ----------------------------------------------------------------------------
 def simulate(out_dir, name, top, sources, chains):
-    cells = gate_sim.cell_library(out_dir)
+    cells = gate_sim.cell_library(out_dir, sources)
     defines = ["PORT_LEVEL"] if top == PARTITION else []
     bench = [gate_sim.GATE_DIR / "scan_shift_tb.sv"] + gate_sim.SRAM_MODELS + [cells] + sources
     image = gate_sim.compile_bench(out_dir, name, "scan_shift_tb", bench, defines)
@@ -374,8 +388,9 @@ def main():
 
         chains = trace_chains(modules, args.top)
         for chain, result in enumerate(chains):
-            print(f"{TAG}: chain {chain:2d} traced: {result['flops']:5d} flops, "
-                  f"{result['latches']} lockup latches, {result['inversions']} inversions", flush=True)
+            crossing = "".join(f", through {segment['instance']} {segment['pin']}" for segment in result["segments"])
+            print(f"{TAG}: chain {chain:2d} traced: {result['flops']:5d} flops, {result['latches']} lockup latches, "
+                  f"{result['inversions']} inversions{crossing}", flush=True)
         if sum(result["flops"] for result in chains) == 0:
             raise gate_sim.CheckError("no scan flops on any chain; the netlist is not stitched")
 

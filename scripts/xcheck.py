@@ -2,8 +2,6 @@
 # ============================================================================
 # xcheck.py : four-state control output check after reset
 # ============================================================================
-# Self-test: --selftest wraps the netlist so that ing2_ready reads X while
-# low, and passes only if the check fails and names ing2_ready.
 import argparse
 import json
 import re
@@ -15,7 +13,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "tests" / "gate"))
 import gate_sim  # noqa: E402
 
 TAG = "XCHECK"
-SELFTEST_SIGNAL = "ing2_ready"
+BENCHES = {"srp_top": "xcheck_tb", "srp_port": "xcheck_port_tb"}
+SELFTEST_SIGNALS = {"srp_top": "ing2_ready", "srp_port": "ing_ready"}
+RESET_CYCLES = 16
 
 
 def rtl_sources():
@@ -23,10 +23,12 @@ def rtl_sources():
     return [gate_sim.project_path(name) for name in design["files"]]
 
 
-def netlist_sources(netlist, port_netlist):
+def netlist_sources(top, netlist, port_netlist):
     gate_sim.require_file(netlist, "netlist")
     sources = [netlist]
-    if "module srp_port" not in netlist.read_text():
+    if not re.search(rf"^module {top}\b", netlist.read_text(), re.M):
+        raise gate_sim.CheckError(f"{netlist} has no module {top}")
+    if top == "srp_top" and not re.search(r"^module srp_port\b", netlist.read_text(), re.M):
         if port_netlist is None:
             raise gate_sim.CheckError("the top netlist has no srp_port, so --port-netlist is needed")
         gate_sim.require_file(port_netlist, "partition netlist")
@@ -37,29 +39,30 @@ def netlist_sources(netlist, port_netlist):
 # ----------------------------------------------------------------------------
 # Self-test input
 # ----------------------------------------------------------------------------
-# The top module is renamed and wrapped. The wrapper ORs an X into one ready,
-# so that it reads X whenever the design drives it low.
-def faulty_top(netlist, out_dir):
+# The design's module is renamed and wrapped. The wrapper ORs an X into one
+# ready, so that it reads X whenever the design drives it low.
+def faulty_design(top, netlist, out_dir):
+    signal = SELFTEST_SIGNALS[top]
     text = netlist.read_text()
-    match = re.search(r"^module srp_top\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    match = re.search(rf"^module {top}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if match is None:
-        raise gate_sim.CheckError(f"no module srp_top in {netlist}")
+        raise gate_sim.CheckError(f"no module {top} in {netlist}")
     ports = [name.strip() for name in match.group(1).split(",")]
     declarations = re.findall(r"^\s*((?:input|output)\s*(?:\[[^\]]+\])?\s*([\w\\\[\]]+)\s*;)",
                               match.group(2), re.M)
-    if SELFTEST_SIGNAL not in ports:
-        raise gate_sim.CheckError(f"{SELFTEST_SIGNAL} is not a port of srp_top")
+    if signal not in ports:
+        raise gate_sim.CheckError(f"{signal} is not a port of {top}")
 
-    lines = [f"module srp_top ({', '.join(ports)});"]
+    lines = [f"module {top} ({', '.join(ports)});"]
     lines += [f"  {declaration}" for declaration, _ in declarations]
-    lines.append(f"  wire inner_{SELFTEST_SIGNAL};")
-    connections = [f".{port}({'inner_' + port if port == SELFTEST_SIGNAL else port})" for port in ports]
-    lines.append("  srp_top_under_test inner (" + ", ".join(connections) + ");")
-    lines.append(f"  assign {SELFTEST_SIGNAL} = inner_{SELFTEST_SIGNAL} | 1'bx;")
+    lines.append(f"  wire inner_{signal};")
+    connections = [f".{port}({'inner_' + port if port == signal else port})" for port in ports]
+    lines.append(f"  {top}_under_test inner (" + ", ".join(connections) + ");")
+    lines.append(f"  assign {signal} = inner_{signal} | 1'bx;")
     lines.append("endmodule")
 
-    renamed = text.replace(match.group(0), match.group(0).replace("module srp_top", "module srp_top_under_test", 1))
-    path = Path(out_dir) / "srp_top_faulty.v"
+    renamed = text.replace(match.group(0), match.group(0).replace(f"module {top}", f"module {top}_under_test", 1))
+    path = Path(out_dir) / f"{top}_faulty.v"
     path.write_text(renamed + "\n" + "\n".join(lines) + "\n")
     return path
 
@@ -67,11 +70,12 @@ def faulty_top(netlist, out_dir):
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-def simulate(out_dir, name, design_sources):
-    cells = gate_sim.cell_library(out_dir)
-    sources = [gate_sim.GATE_DIR / "xcheck_tb.sv"] + gate_sim.SRAM_MODELS + [cells] + design_sources
-    image = gate_sim.compile_bench(out_dir, name, "xcheck_tb", sources)
-    log = gate_sim.run_bench(out_dir, name, image, timeout=1800)
+def simulate(out_dir, name, top, design_sources):
+    cells = gate_sim.cell_library(out_dir, design_sources)
+    bench = BENCHES[top]
+    sources = [gate_sim.GATE_DIR / f"{bench}.sv"] + gate_sim.SRAM_MODELS + [cells] + design_sources
+    image = gate_sim.compile_bench(out_dir, name, bench, sources)
+    log = gate_sim.run_bench(out_dir, name, image, timeout=900)
     for line in log.splitlines():
         if line.startswith(TAG):
             print(line, flush=True)
@@ -82,9 +86,10 @@ def simulate(out_dir, name, design_sources):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state check of srp_top control outputs after reset")
+    parser = argparse.ArgumentParser(description="Four-state check of control outputs after reset")
+    parser.add_argument("--top", choices=sorted(BENCHES), default="srp_top")
     parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json")
-    parser.add_argument("--netlist", type=Path, help="srp_top netlist")
+    parser.add_argument("--netlist", type=Path, help="netlist of the design given by --top")
     parser.add_argument("--port-netlist", type=Path, help="srp_port netlist, when the top netlist lacks it")
     parser.add_argument("--out", type=Path, required=True, help="output folder")
     parser.add_argument("--selftest", action="store_true", help="check a netlist with an X on one ready")
@@ -102,18 +107,21 @@ def main():
         else:
             netlist = gate_sim.project_path(args.netlist)
             port_netlist = gate_sim.project_path(args.port_netlist) if args.port_netlist else None
-            design_sources = netlist_sources(netlist, port_netlist)
+            design_sources = netlist_sources(args.top, netlist, port_netlist)
 
         if args.selftest:
-            design_sources[0] = faulty_top(design_sources[0], out_dir)
-            verdict, log = simulate(out_dir, "xcheck_selftest", design_sources)
-            flagged = re.search(rf"^{TAG}: {SELFTEST_SIGNAL}\s+unknown", log, re.M)
-            if verdict.startswith(f"{TAG} FAIL") and flagged:
-                print(f"{TAG} SELFTEST PASS: the check failed and named {SELFTEST_SIGNAL}")
+            signal = SELFTEST_SIGNALS[args.top]
+            design_sources[0] = faulty_design(args.top, design_sources[0], out_dir)
+            verdict, log = simulate(out_dir, "xcheck_selftest", args.top, design_sources)
+            # The wrapped ready is unknown from the first checked cycle, while
+            # reset holds every ready low, unlike an unknown of the design's own.
+            flagged = re.search(rf"^{TAG}: {signal}\s+unknown in \d+ cycles, from cycle (\d+)", log, re.M)
+            if verdict.startswith(f"{TAG} FAIL") and flagged and int(flagged.group(1)) <= RESET_CYCLES:
+                print(f"{TAG} SELFTEST PASS: the check failed and named {signal} from cycle {flagged.group(1)}")
                 return 0
-            gate_sim.verdict_fail(f"{TAG} SELFTEST", f"an X on {SELFTEST_SIGNAL} was not reported")
+            gate_sim.verdict_fail(f"{TAG} SELFTEST", f"an X on {signal} was not reported")
 
-        verdict, _ = simulate(out_dir, "xcheck", design_sources)
+        verdict, _ = simulate(out_dir, "xcheck", args.top, design_sources)
     except gate_sim.CheckError as error:
         gate_sim.verdict_fail(TAG, str(error))
     return 0 if verdict.startswith(f"{TAG} PASS") else 1

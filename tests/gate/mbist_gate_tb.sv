@@ -8,7 +8,7 @@ module mbist_gate_tb;
   import sram_fault_pkg::*;
 
   localparam real TCK_PERIOD   = 20.0;
-  localparam int  MAX_POLLS    = 100;
+  localparam int  MAX_POLLS    = 16;
 
   localparam logic [3:0]  IDCODE       = 4'b0001;
   localparam logic [3:0]  MBIST_CTRL   = 4'b1000;
@@ -124,7 +124,7 @@ module mbist_gate_tb;
 
   // Watchdog
   initial begin
-    #200000;
+    #40000;
     $display("MBIST_GATE FAIL: watchdog at %0t", $time);
     $finish;
   end

@@ -8,7 +8,10 @@ module xcheck_tb;
   localparam real TCK_PERIOD   = 20.0;
   localparam int  RESET_CYCLES = 16;
   localparam int  CHECK_FROM   = 8;
-  localparam int  RUN_CYCLES   = 700;
+  localparam int  READY_LIMIT  = 1100;
+  localparam int  STALL_LIMIT  = 64;
+  localparam int  DRAIN_CYCLES = 100;
+  localparam int  CYCLE_LIMIT  = 2000;
 
   // ==========================================================================
   // Pins
@@ -108,137 +111,26 @@ module xcheck_tb;
   end
 
   // ==========================================================================
-  // Stimulus streams
+  // Stimulus
   // ==========================================================================
-  logic [7:0] stream [4][0:255];
-  int         stream_length [4];
+  `include "xcheck_streams.svh"
 
-  task automatic put_byte(input int port, input logic [7:0] value);
-    stream[port][stream_length[port]] = value;
-    stream_length[port]++;
-  endtask
-
-  task automatic put_word_big(input int port, input logic [31:0] value);
-    for (int shift = 24; shift >= 0; shift -= 8)
-      put_byte(port, value[shift +: 8]);
-  endtask
-
-  task automatic put_word_little(input int port, input logic [31:0] value);
-    for (int shift = 0; shift < 32; shift += 8)
-      put_byte(port, value[shift +: 8]);
-  endtask
-
-  // Port 0: register read of ID on the reserved connection
-  task automatic build_command();
-    put_byte(0, 8'd2);
-    put_byte(0, 8'd1);
-    for (int index = 2; index < 16; index++)
-      put_byte(0, 8'd0);
-  endtask
-
-  // Port 1: NFSv3 WRITE call with an 8-byte file handle and 16 data bytes
-  task automatic build_write_call();
-    put_word_big(1, 32'h8000_0058);
-    put_word_big(1, 32'h0000_1234);
-    put_word_big(1, 32'd0);
-    put_word_big(1, 32'd2);
-    put_word_big(1, 32'd100003);
-    put_word_big(1, 32'd3);
-    put_word_big(1, 32'd7);
-    for (int index = 0; index < 4; index++)
-      put_word_big(1, 32'd0);
-    put_word_big(1, 32'd8);
-    put_word_big(1, 32'hA1A2_A3A4);
-    put_word_big(1, 32'hA5A6_A7A8);
-    for (int index = 0; index < 4; index++)
-      put_word_big(1, 32'd0);
-    put_word_big(1, 32'd16);
-    for (int index = 0; index < 16; index++)
-      put_byte(1, 8'h40 + index);
-  endtask
-
-  // Port 2: SMB Direct message with an SMB2 WRITE request of 16 bytes
-  task automatic build_smb_write();
-    put_word_little(2, 32'h0001_0001);
-    put_word_little(2, 32'd0);
-    put_word_little(2, 32'd0);
-    put_word_little(2, 32'd24);
-    put_word_little(2, 32'd128);
-    put_word_little(2, 32'd0);
-    put_word_little(2, 32'h424D_53FE);
-    put_word_little(2, 32'd64);
-    put_word_little(2, 32'd0);
-    put_word_little(2, 32'd9);
-    put_word_little(2, 32'd0);
-    put_word_little(2, 32'd0);
-    put_word_little(2, 32'h0000_0077);
-    for (int index = 7; index < 16; index++)
-      put_word_little(2, 32'd0);
-    put_word_little(2, {16'd112, 16'd49});
-    put_word_little(2, 32'd16);
-    for (int index = 18; index < 28; index++)
-      put_word_little(2, 32'd0);
-    for (int index = 0; index < 16; index++)
-      put_byte(2, 8'h80 + index);
-  endtask
-
-  // Port 3: NFSv3 READ reply without attributes, 8 data bytes
-  task automatic build_read_reply();
-    put_word_big(3, 32'h8000_0034);
-    put_word_big(3, 32'h0000_0C03);
-    put_word_big(3, 32'd1);
-    for (int index = 0; index < 6; index++)
-      put_word_big(3, 32'd0);
-    put_word_big(3, 32'd8);
-    put_word_big(3, 32'd1);
-    put_word_big(3, 32'd8);
-    for (int index = 0; index < 8; index++)
-      put_byte(3, 8'hC0 + index);
-  endtask
-
-  // One segment a port, one beat a cycle while ready
-  task automatic send_stream(input int port, input logic [7:0] conn, input logic frame);
-    int           offset;
-    int           count;
-    logic [127:0] beat;
-    offset = 0;
-    while (offset < stream_length[port]) begin
-      @(negedge clk);
-      count = stream_length[port] - offset;
-      if (count > 16)
-        count = 16;
-      beat = '0;
-      for (int lane = 0; lane < count; lane++)
-        beat[8*lane +: 8] = stream[port][offset + lane];
-      ing_data[port]  = beat;
-      ing_bytes[port] = count[4:0];
-      ing_sos[port]   = offset == 0;
-      ing_eos[port]   = offset + count == stream_length[port];
-      ing_conn[port]  = conn;
-      ing_frame[port] = frame;
-      ing_valid[port] = 1'b1;
-      #0.4;
-      if (ing_ready[port] === 1'b1)
-        offset += count;
-    end
-    @(negedge clk);
-    ing_valid[port] = 1'b0;
-    ing_sos[port]   = 1'b0;
-    ing_eos[port]   = 1'b0;
-    ing_data[port]  = '0;
-  endtask
+  // Every ready must rise within READY_LIMIT cycles of the reset release,
+  // which covers a clear of the 1,024 table rows one at a time.
+  int release_cycle;
+  int ready_cycle [5];
 
   task automatic wait_ready(input int port);
-    int waited;
-    waited = 0;
-    while (ing_ready[port] !== 1'b1 && waited < 400) begin
+    while (ing_ready[port] !== 1'b1 && cycle < release_cycle + READY_LIMIT) begin
       @(negedge clk);
       #0.4;
-      waited++;
     end
+    ready_cycle[port] = cycle - release_cycle;
   endtask
 
   // Install for the READ reply's ID on port 3, connection 0x21
+  logic install_done;
+
   task automatic install_entry();
     logic [31:0] transfer_id;
     transfer_id = 32'h0000_0C03;
@@ -247,10 +139,12 @@ module xcheck_tb;
     tid_entry = {1'b1, 1'b0, 2'd3, 8'h21, transfer_id[31:10], 30'h0ABC_DEF};
     tid_valid = 1'b1;
     #0.4;
-    while (tid_ready !== 1'b1) begin
+    while (tid_ready !== 1'b1 && cycle < release_cycle + READY_LIMIT) begin
       @(negedge clk);
       #0.4;
     end
+    ready_cycle[4] = cycle - release_cycle;
+    install_done   = tid_ready === 1'b1;
     @(negedge clk);
     tid_valid = 1'b0;
   endtask
@@ -259,16 +153,26 @@ module xcheck_tb;
   // Sequence
   // ==========================================================================
   logic [31:0] idcode;
+  int          traffic_end;
+
+  function automatic logic outputs_seen();
+    return status_valid_seen && descriptors[1] != 0 && descriptors[2] != 0 && descriptors[3] != 0
+           && egress_beats[1] != 0 && egress_beats[2] != 0 && egress_beats[3] != 0;
+  endfunction
 
   initial begin
     idle_pins();
     idcode        = '0;
-    for (int port = 0; port < 4; port++)
-      stream_length[port] = 0;
-    build_command();
-    build_write_call();
-    build_smb_write();
-    build_read_reply();
+    install_done  = 1'b0;
+    release_cycle = RESET_CYCLES + 4;
+    for (int index = 0; index < 4; index++) begin
+      stream_length[index] = 0;
+      stream_sent[index]   = 0;
+    end
+    build_command(0);
+    build_write_call(1);
+    build_smb_write(2);
+    build_read_reply(3);
 
     // Both resets
     repeat (CHECK_FROM) @(negedge clk);
@@ -286,24 +190,25 @@ module xcheck_tb;
       end
       begin
         wait_ready(1);
-        send_stream(1, 8'h05, 1'b0);
+        send_stream(1, 1, 8'h05, 1'b0);
       end
       begin
         wait_ready(2);
-        send_stream(2, 8'h11, 1'b1);
+        send_stream(2, 2, 8'h11, 1'b1);
       end
       begin
         install_entry();
         repeat (8) @(negedge clk);
         wait_ready(3);
-        send_stream(3, 8'h21, 1'b0);
+        send_stream(3, 3, 8'h21, 1'b0);
       end
       begin
         wait_ready(0);
-        send_stream(0, 8'hFF, 1'b0);
+        send_stream(0, 0, 8'hFF, 1'b0);
       end
       begin
-        repeat (200) @(negedge clk);
+        wait_ready(1);
+        repeat (4) @(negedge clk);
         repeat (40) begin
           @(negedge clk);
           egr_ready[1]     = ~egr_ready[1];
@@ -314,16 +219,25 @@ module xcheck_tb;
       end
     join
 
-    while (cycle < RUN_CYCLES)
+    // Drain, then a quiet tail
+    traffic_end = cycle;
+    while (!outputs_seen() && cycle < traffic_end + DRAIN_CYCLES)
       @(negedge clk);
+    repeat (32) @(negedge clk);
 
     // Verdict
+    $display("XCHECK: readies high %0d %0d %0d %0d, tid %0d cycles after reset release", ready_cycle[0],
+             ready_cycle[1], ready_cycle[2], ready_cycle[3], ready_cycle[4]);
     $display("XCHECK: ingress beats %0d %0d %0d %0d", ingress_beats[0], ingress_beats[1],
              ingress_beats[2], ingress_beats[3]);
     $display("XCHECK: egress beats %0d %0d %0d %0d, descriptors %0d %0d %0d %0d",
              egress_beats[0], egress_beats[1], egress_beats[2], egress_beats[3],
              descriptors[0], descriptors[1], descriptors[2], descriptors[3]);
     $display("XCHECK: IDCODE %h, ID status %h", idcode, status_seen);
+    for (int index = 0; index < 4; index++)
+      if (stream_sent[index] != stream_length[index])
+        $display("XCHECK: port %0d stalled after %0d of %0d bytes", index, stream_sent[index],
+                 stream_length[index]);
     for (int index = 0; index < SIGNALS; index++)
       if (signal_count[index] != 0)
         $display("XCHECK: %-22s unknown in %0d cycles, from cycle %0d to %0d", signal_name[index],
@@ -332,7 +246,9 @@ module xcheck_tb;
       $display("XCHECK FAIL: %0d unknown samples on control outputs", unknown_count);
     else if (idcode !== 32'h1053_0001)
       $display("XCHECK FAIL: IDCODE read %h", idcode);
-    else if (!status_valid_seen || descriptors[1] == 0 || descriptors[2] == 0 || descriptors[3] == 0)
+    else if (!install_done)
+      $display("XCHECK FAIL: the install was not accepted");
+    else if (!outputs_seen())
       $display("XCHECK FAIL: traffic did not reach every egress port");
     else
       $display("XCHECK PASS: %0d cycles checked", cycle - CHECK_FROM);
@@ -341,8 +257,8 @@ module xcheck_tb;
 
   // Watchdog
   initial begin
-    #20000;
-    $display("XCHECK FAIL: watchdog at %0t", $time);
+    wait (cycle == CYCLE_LIMIT);
+    $display("XCHECK FAIL: watchdog at cycle %0d", cycle);
     $finish;
   end
 
