@@ -3,11 +3,15 @@
 # ============================================================================
 TOP_BUILD      ?= build/srp_top
 TOP_PORT_VIEWS ?= $(TOP_BUILD)/port_views
-TOP_THREADS    ?= 4
+TOP_THREADS    ?= 8
 TOP_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) \
                   $(sort $(wildcard rtl/port/*.sv)) \
                   $(sort $(wildcard rtl/top/*.sv))
 TOP_VT         ?= RVT LVT
+
+# The lockup latches stay DLLx1: repair would otherwise upsize them to drive
+# the wire to the partitions' scan inputs, where a buffer serves as well.
+TOP_DONT_USE := $(PORT_DONT_USE) DLLx2_ASAP7* DLLx3_ASAP7*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/srp_top/config.mk \
@@ -17,11 +21,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_PORT_VIEWS=$(TOP_PORT_VIEWS) \
   PORT_CLOCK_TREE=$(PORT_VIEW_TREE) \
   ASAP7_USE_VT="$(TOP_VT)" \
-  DONT_USE_CELLS="$(PORT_DONT_USE)"
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_RUN = BUILD_DIR=$(TOP_BUILD) $(TOP_ORFS) run
 
-TOP_SETTINGS      = $(TOP_VT) $(PORT_DONT_USE) $(PORT_VIEW_TREE)
+TOP_SETTINGS      = $(TOP_VT) $(TOP_DONT_USE) $(PORT_VIEW_TREE)
 TOP_STAGE_INPUTS := flow/common/stage.tcl flow/common/scan.tcl flow/srp_top/views.tcl \
                     flow/srp_top/settings.tcl flow/srp_top/config.mk constraints/srp_top_func.sdc
 
@@ -42,14 +46,13 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth_netlist
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# Written from the partition's latest database in the partition's own ORFS
-# settings, each corner in a session of its own. The routed partition is
-# used once it exists, with its clock tree propagated and its parasitics
-# extracted in the view's session.
-PORT_ROUTED     := $(wildcard $(PORT_BUILD)/final.odb)
-PORT_VIEW_ODB   ?= $(if $(PORT_ROUTED),$(PORT_ROUTED),$(PORT_BUILD)/3_3_detail_place.odb)
+# Written from the routed partition in the partition's own ORFS settings,
+# each corner in a session of its own, with its clock tree propagated and
+# its parasitics extracted in the view's session. CI starts the top early
+# from the partition's placed database, which has no tree.
+PORT_VIEW_ODB   ?= $(PORT_BUILD)/final.odb
 PORT_VIEW_SPEF  ?=
-PORT_VIEW_TREE  ?= $(if $(PORT_ROUTED),1,0)
+PORT_VIEW_TREE  ?= $(if $(filter %/final.odb,$(PORT_VIEW_ODB)),1,0)
 PORT_VIEW_FILES := $(TOP_PORT_VIEWS)/srp_port.lef \
                    $(foreach corner,SS TT FF,$(TOP_PORT_VIEWS)/srp_port_$(corner).lib)
 
@@ -70,9 +73,9 @@ $(TOP_PORT_VIEWS)/srp_port_%.lib: $(TOP_BUILD)/stamps/port_views
 # ----------------------------------------------------------------------------
 # OpenROAD stages
 # ----------------------------------------------------------------------------
-# $(1) stage, $(2) previous result
+# $(1) stage, $(2) previous result, $(3) further inputs
 define top_stage
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/$(1),$(2) $(PORT_VIEW_FILES) flow/srp_top/$(1).tcl $(TOP_STAGE_INPUTS),$(TOP_SETTINGS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/$(1),$(2) $(PORT_VIEW_FILES) flow/srp_top/$(1).tcl $(3) $(TOP_STAGE_INPUTS),$(TOP_SETTINGS)))
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1)
 	@mkdir -p $(TOP_BUILD)/reports
 	$(TOP_RUN) RUN_SCRIPT=flow/srp_top/$(1).tcl RUN_LOG_NAME_STEM=$(1)
@@ -86,7 +89,7 @@ $(eval $(call top_stage,5_tapcell,$(TOP_BUILD)/4_pin_place.odb))
 $(eval $(call top_stage,6_pdn,$(TOP_BUILD)/5_tapcell.odb))
 $(eval $(call top_stage,7_global_place,$(TOP_BUILD)/6_pdn.odb))
 $(eval $(call top_stage,8_detail_place,$(TOP_BUILD)/7_global_place.odb))
-$(eval $(call top_stage,9_cts,$(TOP_BUILD)/8_detail_place.odb))
+$(eval $(call top_stage,9_cts,$(TOP_BUILD)/8_detail_place.odb,flow/common/clock_feed.tcl))
 $(eval $(call top_stage,10_global_route,$(TOP_BUILD)/9_cts.odb))
 $(eval $(call top_stage,11_detail_route,$(TOP_BUILD)/10_global_route.odb))
 $(eval $(call top_stage,12_final,$(TOP_BUILD)/11_detail_route.odb))
@@ -99,10 +102,8 @@ $(TOP_FINAL_FILES): $(TOP_BUILD)/12_final.odb
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
-# The partition's own GDS is merged as its cell once the partition is routed.
-# Until then srp_port stays an empty abstract cell in the stream, which the
-# stream step reports and LVS fails.
-TOP_PORT_GDS := $(wildcard $(PORT_BUILD)/final.gds)
+# The partition's own GDS is merged as its cell.
+TOP_PORT_GDS := $(PORT_BUILD)/final.gds
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/final_gds,$(TOP_BUILD)/final.def $(TOP_PORT_GDS) $(PORT_VIEW_FILES) flow/srp_top/gds.tcl flow/srp_top/config.mk,$(TOP_SETTINGS)))
 

@@ -7,10 +7,14 @@ set ::clock_tree_built 1
 open_top_stage 9_cts.odb
 
 # Overflow summed over a congestion report's gcells
+# The router writes no report when no gcell overflows.
 proc report_overflow {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
+  set text ""
+  if {[file exists $report]} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+  }
   set total 0
   set cells 0
   foreach {match overflow} [regexp -all -inline {overflow:(\d+)} $text] {
@@ -30,6 +34,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M5 $lower_adjustme
 set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $upper_adjustment
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+file delete $::env(BUILD_DIR)/reports/10_congestion.rpt $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
 
 # The negotiation converges slowly on the crossing buses, at 30 to 70 s an
 # iteration, and past 40 iterations the router drops the clock rules and
@@ -43,9 +48,28 @@ global_route \
   -verbose
 report_overflow $::env(BUILD_DIR)/reports/10_congestion.rpt
 
-# No repair follows on global-route parasitics, because its incremental
-# route would negotiate the crossing buses again, and the first route alone
-# takes about 20 minutes. Setup and hold stay as 9_cts repaired them.
+# ----------------------------------------------------------------------------
+# Repair on routed wire lengths
+# ----------------------------------------------------------------------------
+# The crossing buses are longer routed than placement estimated, so slew,
+# setup and hold are repaired again. The incremental route reroutes only the
+# nets that the repair touched.
+estimate_parasitics -global_routing
+report_corner_timing $::env(BUILD_DIR)/reports/10_global_route_timing_before_repair.rpt
+
+global_route -start_incremental
+free_test_inputs
+repair_design
+hold_test_inputs
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0
+free_test_inputs
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+hold_test_inputs
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
+report_overflow $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
+
 save_stage 10_global_route.odb
 
 # ----------------------------------------------------------------------------

@@ -13,10 +13,7 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The first pass alone takes about 12 minutes on the crossing buses, so the
-# repair passes are capped and whatever markers remain are reported.
 detailed_route \
-  -droute_end_iter $route_passes \
   -output_drc $::env(BUILD_DIR)/reports/11_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

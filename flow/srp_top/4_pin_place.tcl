@@ -37,6 +37,22 @@ proc interface_pins {prefix fields} {
   return $names
 }
 
+# The core grid's M5 straps run to the die edge, so a pin is kept one track
+# clear of each strap pair, or the router cannot space its wire from the
+# strap.
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+proc clear_of_straps {x} {
+  global core_x0 m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
+  set pair_low [expr {$core_x0 + $m5_strap_offset - $m5_strap_width / 2.0}]
+  set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+  set offset [expr {fmod($x - $pair_low, $m5_strap_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $m5_strap_pitch}]
+  }
+  set keep_off 0.072
+  return [expr {$offset > $pair_width + $keep_off && $offset < $m5_strap_pitch - $keep_off}]
+}
+
 # Spread pins evenly over a stretch of one edge on M5 tracks, west to east
 set pin_file [open $::env(BUILD_DIR)/reports/4_pins.txt w]
 proc place_stretch {names low high y} {
@@ -47,6 +63,12 @@ proc place_stretch {names low high y} {
   set start [expr {($low + $high - ($count - 1) * $pitch) / 2.0}]
   set start [expr {0.012 + round(($start - 0.012) / $track) * $track}]
   foreach name $names {
+    while {![clear_of_straps $start]} {
+      set start [expr {$start + $track}]
+    }
+    if {$start > $high} {
+      error "pin $name lies past the end of its stretch at $high um"
+    }
     place_pin -pin_name $name -layer $pin_layer -location [list $start $y] \
       -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
     puts $pin_file [format "%-22s %-6s %-3s %9.3f %9.3f" $name \

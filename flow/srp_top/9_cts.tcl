@@ -3,22 +3,11 @@
 # ============================================================================
 source flow/srp_top/views.tcl
 source flow/srp_top/settings.tcl
+source flow/common/clock_feed.tcl
 open_top_stage 8_detail_place.odb
 unset_partition_latency
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# insert_buffer numbers the names it is given, so the buffer and its output
-# net are named again after it.
-proc insert_clock_buffer {cell net loads x y name} {
-  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
-    -buffer_name $name -net_name $name
-  set load [sta::sta_to_db_pin [lindex $loads 0]]
-  set output [$load getNet]
-  set buffer [[$output getFirstOutput] getInst]
-  $buffer rename $name
-  $output rename $name
-}
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
@@ -28,21 +17,20 @@ proc insert_clock_buffer {cell net loads x y name} {
 # of the registers that feed them, and the partitions by a tree that knows
 # nothing of their own. Both are taken off here and fed after the tree is
 # built.
-set bank_peers {}
-foreach cell [get_cells -filter "ref_name == $bank_master"] {
-  set bank [$block findInst [get_full_name $cell]]
+set clock_net [[$block findBTerm clk] getNet]
+set registers {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match $register_pattern [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend registers [$iterm getInst]
+  }
+}
+
+set banks [lmap cell [get_cells -filter "ref_name == $bank_master"] {sta::sta_to_db_inst $cell}]
+foreach bank $banks {
   set clock_pin [$bank findITerm $bank_clock_pin]
-  set peers {}
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match $register_pattern $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend peers [[$iterm getInst] getName]
-    }
+  if {[$clock_pin getNet] ne $clock_net} {
+    error "[$bank getName] is not clocked from the clk port"
   }
-  if {![llength $peers]} {
-    error "no register shares the clock of [$bank getName]"
-  }
-  dict set bank_peers [$bank getName] $peers
   $clock_pin disconnect
 }
 
@@ -78,25 +66,16 @@ clock_tree_synthesis \
 # Each bank gets a buffer of its own beside its clock pin, fed from the
 # branch above its nearest register's leaf. Hung on the leaf itself, the
 # bank's pin and wire slowed the leaf to 250 ps of slew.
-dict for {name peers} $bank_peers {
-  set bank [$block findInst $name]
+set positions [register_positions $registers]
+foreach bank $banks {
   set clock_pin [$bank findITerm $bank_clock_pin]
-  lassign [$clock_pin getAvgXY] found bank_x bank_y
-  set nearest ""
-  foreach peer $peers {
-    set register [$block findInst $peer]
-    lassign [[$register findITerm CLK] getAvgXY] found x y
-    set distance [expr {abs($x - $bank_x) + abs($y - $bank_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $register
-      set best $distance
-    }
-  }
-  set leaf_buffer [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
-  set branch [[$leaf_buffer findITerm A] getNet]
+  lassign [$clock_pin getAvgXY] found x y
+  set branch [register_tree_branch $positions $x $y]
   $clock_pin connect $branch
+  set name [$bank getName]
+  set label [string map {. _ / _} $name]
   insert_clock_buffer $bank_clock_buffer [$branch getName] [get_pins $name/$bank_clock_pin] \
-    [expr {$bank_x / double($dbu)}] [expr {$bank_y / double($dbu)}] clk_[lindex [split $name .] 0]
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] clk_feed_$label clk_$label
 }
 
 # ----------------------------------------------------------------------------
@@ -106,7 +85,6 @@ dict for {name peers} $bank_peers {
 # and a buffer above each partition drives its clk pin.
 
 set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
 set register_root [lindex [$clock_net getITerms] 0]
 set register_head "[[$register_root getInst] getName]/[[$register_root getMTerm] getName]"
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -117,13 +95,14 @@ foreach clock_pin $partition_pins {
   $clock_pin connect $clock_net
 }
 set partition_loads [get_pins -of_objects [get_cells -filter "ref_name == srp_port"] -filter "name == clk"]
-insert_clock_buffer $clock_root_buffer clk $partition_loads $root_x $root_y clk_partition_trunk
+insert_clock_buffer $clock_root_buffer clk $partition_loads $root_x $root_y \
+  clk_partition_root clk_partition_trunk
 
 foreach clock_pin $partition_pins {
   set name [[$clock_pin getInst] getName]
   lassign [$clock_pin getAvgXY] found x y
   insert_clock_buffer $clock_root_buffer clk_partition_trunk [get_pins $name/clk] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $feed_offset}] clk_${name}
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $feed_offset}] clk_feed_$name clk_$name
 }
 
 # ----------------------------------------------------------------------------
@@ -134,7 +113,7 @@ foreach clock_pin $partition_pins {
 # is ever lengthened, so the loop ends where the sign turns.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set heads [dict create partitions clk_partition_trunk/A registers $register_head]
+set heads [dict create partitions clk_partition_root/A registers $register_head]
 set lengthened ""
 set stages 0
 for {set step 0} {$step < $balance_limit} {incr step} {
@@ -153,7 +132,7 @@ for {set step 0} {$step < $balance_limit} {incr step} {
   set lengthened $side
 
   insert_clock_buffer $clock_delay_buffer clk [get_pins [dict get $heads $side]] \
-    [expr {$root_x + $feed_offset * ($stages + 1)}] $root_y clk_delay_$stages
+    [expr {$root_x + $feed_offset * ($stages + 1)}] $root_y clk_delay_$stages clk_delayed_$stages
   dict set heads $side clk_delay_$stages/A
   incr stages
   estimate_parasitics -placement

@@ -18,15 +18,12 @@ exec $::env(PYTHON_EXE) $::env(UTILS_DIR)/generate_klayout_tech.py \
 # Cells merged into the stream
 # ----------------------------------------------------------------------------
 # The tag banks have no layout and stay empty, as in every ASAP7 block. The
-# partition is merged from its own GDS once it is routed.
-set streams $::env(GDS_FILES)
-set empty_allowed {fakeram.*}
-if {$::env(PORT_GDS) ne ""} {
-  lappend streams $::env(PORT_GDS)
-} else {
-  puts "WARNING: no routed srp_port GDS, so srp_port stays an empty abstract cell and LVS will fail"
-  set empty_allowed {fakeram.*|srp_port}
+# partition is merged from its own GDS.
+if {![file exists $::env(PORT_GDS)]} {
+  error "no srp_port GDS at $::env(PORT_GDS)"
 }
+set streams [concat $::env(GDS_FILES) [list $::env(PORT_GDS)]]
+set empty_allowed {fakeram.*}
 
 set ::env(GDS_ALLOW_EMPTY) $empty_allowed
 exec {*}$::env(KLAYOUT_CMD) -zz \

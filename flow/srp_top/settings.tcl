@@ -52,6 +52,10 @@ set control_pins       {clk rst_n tck tms tdi tdo trst_n scan_en test_mode}
 set bump_pitch         50.0
 set mesh_width         1.6
 set mesh_spacing       2.4
+set m5_strap_width     0.12
+set m5_strap_spacing   0.072
+set m5_strap_pitch     10.8
+set m5_strap_offset    1.5
 set macro_halo         2.0
 set tap_distance       25
 
@@ -93,4 +97,3 @@ set hold_margin        15
 set lower_adjustment   0.15
 set upper_adjustment   0.0
 set route_iterations   30
-set route_passes       5

@@ -1,0 +1,87 @@
+# ============================================================================
+# signoff.mk : full build, hand-off views, sign-off and own checks
+# ============================================================================
+SIGNOFF_OUT   := build/signoff
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_RUNS  := srp_port srp_port_mbist srp_top srp_top_mbist
+
+-include flow/signoff_scripts.mk
+-include flow/netlist_sims.mk
+
+# ----------------------------------------------------------------------------
+# Partition hand-off views
+# ----------------------------------------------------------------------------
+PORT_OUT       := $(PORT_BUILD)/out
+PORT_OUT_FILES := $(PORT_OUT)/srp_port.gds $(PORT_OUT)/srp_port.lef $(PORT_OUT)/srp_port.v \
+                  $(PORT_OUT)/srp_port.spef \
+                  $(foreach corner,SS TT FF,$(PORT_OUT)/srp_port_$(corner).lib) \
+                  $(foreach mode,$(PORT_MODES),$(PORT_OUT)/srp_port_$(mode).sdc)
+
+$(PORT_OUT)/srp_port.%: $(PORT_BUILD)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PORT_OUT)/srp_port.lef: $(TOP_PORT_VIEWS)/srp_port.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PORT_OUT)/srp_port_%.lib: $(TOP_PORT_VIEWS)/srp_port_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PORT_OUT)/srp_port_%.sdc: constraints/srp_port_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: port-views-out handoff
+port-views-out: $(PORT_OUT_FILES)
+handoff: port-views-out top-views-out
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+# Every configuration runs, whatever the verdict of the one before, and the
+# exit status of each is kept. signoff-verdict fails if any run failed.
+.PHONY: signoff signoff-runs signoff-verdict
+signoff: handoff
+	$(MAKE) --no-print-directory -k signoff-runs own-checks; \
+	  $(MAKE) --no-print-directory signoff-verdict
+
+signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).status)
+
+$(SIGNOFF_OUT)/%.status: FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
+	  > $(SIGNOFF_OUT)/$*.log 2>&1; echo $$? > $@
+	@tail -1 $(SIGNOFF_OUT)/$*.log
+
+signoff-verdict:
+	@status=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	  code=$$(cat $(SIGNOFF_OUT)/$$run.status 2>/dev/null || echo missing); \
+	  echo "$$run: exit $$code, $$(tail -1 $(SIGNOFF_OUT)/$$run.log 2>/dev/null)"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  code=$$(cat build/checks/$$check.status 2>/dev/null || echo missing); \
+	  echo "$$check: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Each check's exit status is kept beside its log, so that one failure does
+# not hide the rest.
+OWN_CHECKS ?= check-flat-timing check-clock-skew check-final-port check-final-top check-ir-split \
+              sim-xcheck-port sim-xcheck-top sim-scan-port sim-scan-top sim-mbist-port sim-mbist-top
+
+.PHONY: own-checks
+own-checks:
+	@mkdir -p build/checks
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/checks/$$check.make.log 2>&1; \
+	  echo $$? > build/checks/$$check.status; \
+	  echo "$$check: exit $$(cat build/checks/$$check.status)"; \
+	done
