@@ -23,7 +23,9 @@ P2    srp_port, detailed placement  -75.5    -2,462     +1.0       not run   not
 P3    srp_port, detailed placement  -1.2     -2.7       +1.2       not run   not run   62295 8,492        05_port_timing_closed.rst
 P4    srp_port, global route        -384.2   -106,974   +10.9      0         not run   n/a   n/a          07_port_tree_route_trial.rst
 T2    srp_top, detailed route       -877.0   -314,994   -597.0     708       39        13008 1,837        06_top_route_trial.rst
+P5    srp_port, detailed placement  -13.6    -397       +11.1      not run   not run   67403 n/a          08_port_clock_gates.rst
+P6    srp_port, GDS                 -48.2    -8,595     +6.2       0         0         72952 13,748       09_port_routed.rst
 ===== ============================= ======== ========== ========== ========= ========= ===== ============ =============================
 
-The cell counts exclude taps and macros. Run T2 repeats T1's cell count, which its stages did not recount. The FIELD_SLOTS choice and the cell
+The cell counts exclude taps and macros. P5 gives its first step (no inferred clock gates) and P6 the cell count at synthesis; P6's area is the final design area with the three SRAMs. Run T2 repeats T1's cell count, which its stages did not recount. The FIELD_SLOTS choice and the cell
 counts at synthesis and placement are recorded in ``04_sizing.rst``.
