@@ -41,18 +41,19 @@ handoff: port-views-out top-views-out
 # Sign-off runs
 # ----------------------------------------------------------------------------
 # Every configuration runs, whatever the verdict of the one before, and the
-# exit status of each is kept. signoff-verdict fails if any run failed.
+# exit status of each is kept (the shell runs with -e, so each status is
+# taken in an if), and signoff-verdict fails if any run or own check failed.
 .PHONY: signoff signoff-runs signoff-verdict
 signoff: handoff
-	$(MAKE) --no-print-directory -k signoff-runs own-checks; \
-	  $(MAKE) --no-print-directory signoff-verdict
+	$(MAKE) --no-print-directory -k signoff-runs own-checks || true
+	$(MAKE) --no-print-directory signoff-verdict
 
 signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).status)
 
 $(SIGNOFF_OUT)/%.status: FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
-	  > $(SIGNOFF_OUT)/$*.log 2>&1; echo $$? > $@
+	if signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
+	  > $(SIGNOFF_OUT)/$*.log 2>&1; then echo 0 > $@; else echo $$? > $@; fi
 	@tail -1 $(SIGNOFF_OUT)/$*.log
 
 signoff-verdict:
@@ -81,7 +82,8 @@ OWN_CHECKS ?= check-flat-timing check-clock-skew check-final-port check-final-to
 own-checks:
 	@mkdir -p build/checks
 	@for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > build/checks/$$check.make.log 2>&1; \
-	  echo $$? > build/checks/$$check.status; \
+	  if $(MAKE) --no-print-directory $$check > build/checks/$$check.make.log 2>&1; \
+	  then echo 0 > build/checks/$$check.status; \
+	  else echo $$? > build/checks/$$check.status; fi; \
 	  echo "$$check: exit $$(cat build/checks/$$check.status)"; \
 	done

@@ -111,5 +111,5 @@ reason = "The reset bypass that test_mode selects lies in the top's reset_ctrl, 
 
 [[allow]]
 what   = "unread_input"
-names  = ["scan_en"]
-reason = "The scan flip-flops' enables join scan_en when they are swapped in ahead of placement, so the RTL does not read it."
+names  = ["lkp_rsp_entry[62]"]
+reason = "Bit 62 of a table entry is the spare bit, written and returned but never compared (Interface specification, section 5), so the lookup client does not read it."
