@@ -79,3 +79,22 @@ The partition's final database is the source of the views that the top
 takes (abstract, Liberty per corner, GDS). SS setup is 48.2 ps short and
 stays in the pending list; the causes above (skew on one tree, a buffered
 high-fanout select) are the next work on the partition.
+
+Sign-off run
+============
+
+``signoff run signoff/srp_port.toml --record -j 4`` on this database at
+commit 1931850 took 21 minutes and ended SIGNOFF FAIL: 24 checks passed and
+three failed, each now a row of ``signoff/pending``::
+
+   FAIL  slack        setup/func/SS: -0.048213 ns; 564 of 20046 endpoints miss
+                      output_setup/func/SS: -0.025832 ns, egr_data[53]
+   FAIL  electrical   slew/func/SS: 5 pins over; worst place14768/A 0.3281 ns
+   FAIL  mutants      all: 83.333 % (at least 85), 25 of 30 caught
+
+The project's own checks on the same database (``make own-checks`` with the
+partition's four checks): the four-state, scan shift and March C-
+simulations of the final netlist pass; the floorplan check fails on
+utilization 51.9% (accepted 52.5% to 55.5%) and passes SLVT 12.8%, pin
+order, chain balance (2464 to 2465 flip-flops), placement order (1.32 times
+a nearest-neighbour tour) and scan wire 3.99%.
