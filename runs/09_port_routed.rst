@@ -26,7 +26,7 @@ Hold buffers after global route           31 (30 endpoints)
 Global route overflow                     0
 Detailed route markers                    0 after the last pass (66, 8, 8, 0)
 Design area                               13,748 um2, 52% utilization
-Die                                       110.16 x 238.68 um
+Die                                       112.32 x 243.54 um
 Clock latency at SS (rise)                246.8 to 385.2 ps, skew 138.4 ps
 Clock latency at FF (rise)                143.5 to 216.8 ps, skew 73.3 ps
 ========================================= ==================================

@@ -50,10 +50,14 @@ estimate_parasitics -global_routing
 report_corner_timing $::env(BUILD_DIR)/reports/5_1_global_route_timing_before_repair.rpt
 
 global_route -start_incremental
+# Slew and capacitance keep a 10% margin: without it, five pins at SS and
+# ten at FF ended over the 320 ps limit after detailed route (run P6, worst
+# 328 ps). Setup repair takes every failing endpoint, since repairing the
+# worst path alone left 564 endpoints failing and a TNS of -8.6 ns (run P6).
 free_test_inputs
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 hold_test_inputs
-repair_timing -setup -setup_margin 5 -repair_tns 0 -max_utilization 70
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 free_test_inputs
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
 hold_test_inputs

@@ -7,8 +7,10 @@
 # ----------------------------------------------------------------------------
 # Core area = (scanned cell area x cell_growth + macro area) / utilization.
 # cell_growth covers taps, repair buffers and the clock tree still to come.
+# 1.15 left the final database at 51.9% (run P6: cells 10,237 um2 after
+# synthesis cells of about 9,380 um2), so the growth is taken as 1.09.
 set utilization        0.54
-set cell_growth        1.15
+set cell_growth        1.09
 set aspect_ratio       2.2
 set core_margin_x      1.296
 set core_margin_y      1.08
