@@ -53,14 +53,18 @@ proc clear_of_straps {x} {
   return [expr {$offset > $pair_width + $keep_off && $offset < $m5_strap_pitch - $keep_off}]
 }
 
-# Spread pins evenly over a stretch of one edge on M5 tracks, west to east
+# Spread pins evenly over a stretch of one edge on M5 tracks, west to east.
+# The pitch leaves room for the tracks skipped beside each strap pair.
 set pin_file [open $::env(BUILD_DIR)/reports/4_pins.txt w]
 proc place_stretch {names low high y} {
-  global pin_file pin_layer pin_depth
+  global pin_file pin_layer pin_depth m5_strap_width m5_strap_spacing m5_strap_pitch
   set track 0.048
   set count [llength $names]
-  set pitch [expr {max(2, floor(($high - $low) / $count / $track)) * $track}]
-  set start [expr {($low + $high - ($count - 1) * $pitch) / 2.0}]
+  set blocked [expr {(2 * $m5_strap_width + $m5_strap_spacing + 2 * 0.072 + $track) / $m5_strap_pitch}]
+  set usable [expr {($high - $low) * (1.0 - $blocked)}]
+  set pitch [expr {max(2, floor($usable / $count / $track)) * $track}]
+  set span [expr {($count - 1) * $pitch / (1.0 - $blocked)}]
+  set start [expr {($low + $high - $span) / 2.0}]
   set start [expr {0.012 + round(($start - 0.012) / $track) * $track}]
   foreach name $names {
     while {![clear_of_straps $start]} {
