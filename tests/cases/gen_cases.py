@@ -3,6 +3,7 @@
 # gen_cases.py : testbench stimulus and expected results
 # ============================================================================
 
+import itertools
 import os
 import random
 import sys
@@ -717,6 +718,23 @@ def tiny_reads(case, port, conn, count, hit_ratio=0.7, bank=None):
     return bytes(out)
 
 
+def shortest_reads(case, port, conn, count, bank, data_length=0):
+    """READ replies on one bank, of 48 bytes (the shortest looked up) plus their data."""
+    rng = case.rng
+    out = bytearray()
+    for _ in range(count):
+        while True:
+            slot = rng.randrange(256) * 4 + bank
+            if slot not in case.lookup_slots and slot not in case.host.owner:
+                break
+        xid = rng.getrandbits(22) << 10 | (slot ^ (port << 8 | conn))
+        case.lookup_slots.add(slot)
+        if rng.random() < 0.5:
+            case.host.want(port, conn, xid)
+        out += rpc_record(nfs_read_reply(rng, xid, rng.randbytes(data_length), attributes=False))
+    return bytes(out)
+
+
 def drain_window(case, port, connections):
     """READ replies whose last header beats wait behind a full payload FIFO.
 
@@ -929,6 +947,82 @@ def send_lone_xid_replies(case, port, records, conn, others):
         case.segment(port, conn, FRAME_RPC, record[48:])
 
 
+def two_byte_tails(case, port, rpc_conn, smb_conn):
+    """Two streams cut into segments that each end in a 2-byte beat.
+
+    Every other cut falls inside a word, so the next segment of the
+    connection parses a word whose first half came from the 2-byte beat.
+    """
+    rng = case.rng
+    rpc = rpc_record(nfs_read_reply(rng, rng.getrandbits(32), rng.randbytes(50), attributes=False))
+    rpc += rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(30), 28, b"", 32))
+    smb = smbd_transfer(smb2_read_response(rng, 900 + port, rng.randbytes(30)))
+    smb += smbd_transfer(smb2_write_request(rng, 910 + port, rng.randbytes(20)))
+
+    pieces = []
+    for conn, frame, data in ((rpc_conn, FRAME_RPC, rpc), (smb_conn, FRAME_SMBD, smb)):
+        cuts = []
+        position = 0
+        while position < len(data):
+            length = (18, 34, 50)[len(cuts) % 3]
+            cuts.append((conn, frame, data[position:position + length]))
+            position += length
+        pieces.append(cuts)
+    for pair in itertools.zip_longest(*pieces):
+        for piece in pair:
+            if piece:
+                case.segment(port, *piece, garbage=True)
+
+
+def lane_fragments(case, port, conn):
+    """Short RPC fragments whose markers end in lane 5 or lane 6.
+
+    A 5-byte record in a full beat and a 4-byte record in a 14-byte beat
+    are followed by a marker that ends in the same beat. The 12-byte first
+    fragment of a READ reply is followed by one that does not.
+    """
+    rng = case.rng
+
+    def follow():
+        return rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(24), 28, b"", 32))
+
+    case.segment(port, conn, FRAME_RPC, rpc_filler(rng, 34) + rpc_record(rng.randbytes(5)) + follow())
+
+    record = follow()
+    case.segment(port, conn, FRAME_RPC, rpc_filler(rng, 34) + rpc_record(rng.randbytes(4)) + record[:4])
+    case.segment(port, conn, FRAME_RPC, record[4:])
+
+    reply = nfs_read_reply(rng, rng.getrandbits(32), rng.randbytes(40), attributes=False)
+    case.segment(port, conn, FRAME_RPC, rpc_filler(rng, 35) + rpc_record(reply, [12]))
+
+
+def offset_64_messages(case, port, conn):
+    """SMB Direct messages with DataOffset 64 and fewer than 64 data bytes.
+
+    The lead message puts the first DataLength field, and every other one
+    after it, in lane 0.
+    """
+    rng = case.rng
+    write = smb2_write_request(rng, 920 + port, rng.randbytes(90))
+    read = smb2_read_response(rng, 930 + port, rng.randbytes(60))
+    stream = smbd_filler(rng, 109) + smbd_transfer(write, 40, data_offset=64)
+    stream += smbd_transfer(read, 40, data_offset=64)
+    case.segment(port, conn, FRAME_SMBD, stream)
+
+
+def wide_offset_writes(case, port, conn):
+    """SMB2 WRITE requests with DataOffset 2128, cut after word 16.
+
+    Word 16 ends an SMB Direct message, so its offset is kept for the pass
+    that reads word 17. The leads put word 16 in each of the four slots.
+    """
+    rng = case.rng
+    for number, lead in enumerate((0, 97, 101, 105)):
+        write = smb2_write_request(rng, 940 + number, rng.randbytes(40), data_offset=2128)
+        stream = (smbd_filler(rng, lead) if lead else b"") + smbd_transfer(write, pieces=[68])
+        send_stream(case, port, conn, FRAME_SMBD, stream, (1448,))
+
+
 def run_misaligned():
     case = Case("misaligned", 4)
     plans = []
@@ -971,6 +1065,16 @@ def run_misaligned():
     case.begin(egress=EGRESS_RANDOM, gaps=10)
     for port, (connections, records) in enumerate(lone):
         send_lone_xid_replies(case, port, records, connections[0], connections[1:])
+    case.end()
+
+    # Short beats and fragments at chosen lanes
+    case.begin()
+    for port in range(4):
+        connections = port_connections(case.rng, 5, used_connections(case, port))
+        two_byte_tails(case, port, connections[0], connections[1])
+        lane_fragments(case, port, connections[2])
+        offset_64_messages(case, port, connections[3])
+        wide_offset_writes(case, port, connections[4])
     case.end()
 
     case.final_reads()
@@ -1238,6 +1342,23 @@ def run_install():
         case.installs[number][3] = (port, max(0, header_beat + delta))
     case.end()
 
+    # Shortest READ replies at full rate on port 0, with the other ports
+    # looking up half as often in the same bank. The bank is busy 5 cycles in
+    # 6, so port 0 has up to three lookups in flight and must keep its rate.
+    bank = 3
+    trains = []
+    for port in range(4):
+        data_length = 48 if port else 0
+        connections = port_connections(rng, 3, used_connections(case, port))
+        trains.append([(conn, FRAME_RPC, shortest_reads(case, port, conn, 20 if port == 0 else 10,
+                                                        bank, data_length))
+                       for conn in connections])
+    case.install_phase()
+    case.begin(flags=FLAG_STRICT_RATE)
+    for port, streams in enumerate(trains):
+        interleave(case, port, streams, 96 if port else 48)
+    case.end()
+
     case.final_reads()
     return case
 
@@ -1341,6 +1462,19 @@ def framing_lost_in_payload(case, port, conn):
     case.segment(port, conn, FRAME_SMBD, bytes(second))
 
 
+def lane_three_markers(case, port, connections):
+    """Maximum-length fragments whose marker fills lanes 0 to 3 of a short beat.
+
+    With a beat of 4 to 7 bytes the remainder carries into bit 31. Each
+    fragment holds a WRITE call, and the connection never leaves it.
+    """
+    rng = case.rng
+    for conn, tail in zip(connections, (0, 3)):
+        call = nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(100), 28, b"", 32)
+        case.segment(port, conn, FRAME_RPC, rpc_filler(rng, 32) + be32(0xFFFFFFFF) + call[:tail])
+        send_stream(case, port, conn, FRAME_RPC, call[tail:] + rng.randbytes(60), (64,))
+
+
 LOST_CONNECTIONS = (10, 11, 12, 13, 15, 24)
 
 
@@ -1376,6 +1510,12 @@ def run_errors():
                 data = rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(70)))
             case.segment(port, conn, frame, data[:40])
             case.segment(port, conn, 1 - frame, data[40:])
+    case.end()
+
+    # Maximum-length markers at the start of a short beat
+    case.begin(egress=EGRESS_RANDOM)
+    for port in range(4):
+        lane_three_markers(case, port, port_connections(rng, 2, used_connections(case, port)))
     case.end()
 
     case.final_reads()
