@@ -25,6 +25,7 @@ P4    srp_port, global route        -384.2   -106,974   +10.9      0         not
 T2    srp_top, detailed route       -877.0   -314,994   -597.0     708       39        13008 1,837        06_top_route_trial.rst
 P5    srp_port, detailed placement  -13.6    -397       +11.1      not run   not run   67403 n/a          08_port_clock_gates.rst
 P6    srp_port, GDS                 -48.2    -8,595     +6.2       0         0         72952 13,748       09_port_routed.rst
+P7    srp_port, GDS                 -51.5    -9,391     -3.8       0         0         72952 13,751       10_port_utilization.rst
 ===== ============================= ======== ========== ========== ========= ========= ===== ============ =============================
 
 The cell counts exclude taps and macros. P5 gives its first step (no inferred clock gates) and P6 the cell count at synthesis; P6's area is the final design area with the three SRAMs. Run T2 repeats T1's cell count, which its stages did not recount. The FIELD_SLOTS choice and the cell

@@ -3,15 +3,15 @@ srp_port,bench_descriptor_latency_cycles,12
 srp_port,bench_ingress_beats_per_1000_cycles,1000
 srp_port,bench_mbist_window_end_ns,6853
 srp_port,bench_mbist_window_start_ns,4853
-srp_port,cell_area_um2,10144.2
-srp_port,core_area_um2,26486.1
-srp_port,die_area_um2,27354.4
+srp_port,cell_area_um2,10149.2
+srp_port,core_area_um2,25442
+srp_port,die_area_um2,26293
 srp_port,excepted_endpoints,0
 srp_port,exceptions,9
-srp_port,hold_slack_ns,0.004962
+srp_port,hold_slack_ns,-0.009128
 srp_port,period_ns,1
-srp_port,power_mw,36.8311
-srp_port,setup_slack_ns,-0.048213
+srp_port,power_mw,36.974
+srp_port,setup_slack_ns,-0.051504
 srp_port,synth_cells,72949
 srp_port,timed_endpoints,81250
-srp_port,wire_length_um,520841
+srp_port,wire_length_um,526013
