@@ -702,9 +702,24 @@ failing memory by its bit.
 8. RTL freeze
 =============
 
-At RTL freeze the die outline joins the locked limits and coverage counts from
-then on. Later changes are made as ECOs on the frozen database. The RTL is not
-yet frozen.
+The RTL is frozen at commit 88aebe0, the last commit that changed a file
+under ``rtl/``. The routed partition and the top's placement, clock tree and
+global route on the partition's views called for no RTL change, and the
+misses still open are layout misses. Coverage and mutants of both levels run
+in CI from the freeze on.
+
+The die outlines at freeze are listed below. They join the locked limits.
+
+========= ===================== ===========================================
+Level     Outline               Source
+========= ===================== ===========================================
+srp_port  110.16 x 238.68 um    core sized for 54% from the scanned netlist
+srp_top   522.72 x 261.36 um    four partitions, channels and the column
+========= ===================== ===========================================
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit and in the run records. Changes to a
+signed-off database are made as ECOs on it.
 
 9. Verification
 ===============

@@ -15,7 +15,7 @@ ci:
 
 ci-function:
 	signoff run signoff/srp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
-	signoff run signoff/srp_port.toml --only lock,design,bench -j 4 --out $(CI_OUT)/port_function
+	signoff run signoff/srp_port.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/port_function
 
 ci-flow:
 	$(MAKE) --no-print-directory NUM_CORES=8 ci-port

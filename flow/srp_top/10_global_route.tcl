@@ -56,6 +56,7 @@ report_overflow $::env(BUILD_DIR)/reports/10_congestion.rpt
 # nets that the repair touched.
 estimate_parasitics -global_routing
 report_corner_timing $::env(BUILD_DIR)/reports/10_global_route_timing_before_repair.rpt
+report_partition_skew $::env(BUILD_DIR)/reports/10_global_route_skew_before_repair.txt
 
 global_route -start_incremental
 free_test_inputs

@@ -63,14 +63,21 @@ clock_tree_synthesis \
   -no_obstruction_aware \
   -repair_clock_nets
 
-# Each bank gets a buffer of its own beside its clock pin, fed from the
-# branch above its nearest register's leaf. Hung on the leaf itself, the
-# bank's pin and wire slowed the leaf to 250 ps of slew.
+# Each bank gets a buffer of its own beside its clock pin, fed from two
+# levels above its nearest register's leaf. Hung on the leaf itself, the
+# bank's pin and wire slowed the leaf to 250 ps of slew. The nearest
+# registers lie up to 110 um south of the upper banks, and hung one level
+# above the leaf, two banks' wires stretched that branch to 473 um of
+# global route and made its ten leaves 500 ps late.
 set positions [register_positions $registers]
 foreach bank $banks {
   set clock_pin [$bank findITerm $bank_clock_pin]
   lassign [$clock_pin getAvgXY] found x y
   set branch [register_tree_branch $positions $x $y]
+  set parent [[$branch getFirstOutput] getInst]
+  if {[string match clkbuf_* [$parent getName]]} {
+    set branch [[$parent findITerm A] getNet]
+  }
   $clock_pin connect $branch
   set name [$bank getName]
   set label [string map {. _ / _} $name]
