@@ -64,7 +64,14 @@ repair_design
 hold_test_inputs
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
 free_test_inputs
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# The buffer cap ends hold repair with an error. The stage goes on with
+# the buffers inserted so far, and the misses left stand in the reports.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "Hold repair stopped at the buffer cap: $message"
+}
 hold_test_inputs
 detailed_placement
 global_connect
