@@ -999,7 +999,7 @@ def lane_fragments(case, port, conn):
 def offset_64_messages(case, port, conn):
     """SMB Direct messages with DataOffset 64 and fewer than 64 data bytes.
 
-    The lead message puts the first DataLength field, and every other one
+    The first message puts the first DataLength field, and every other one
     after it, in lane 0.
     """
     rng = case.rng
