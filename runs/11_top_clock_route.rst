@@ -16,6 +16,12 @@ die is 522.72 um wide and the ing1 pins overran their stretch by the tracks
 skipped beside the M5 straps. The pitch now counts those tracks (commit
 5441aa1).
 
+The picture shows the top after detailed placement in this run: the four
+partitions, the central column with the tag banks, the 10.8 um south
+channel and the power grid over them.
+
+.. image:: img/11_top_place.png
+
 1. Clock tree
 =============
 
