@@ -78,5 +78,34 @@ it with the clock restricted to M6 and M7 still took the branch 431 um long
 and brought the latest register to 1,143 ps (SS setup -644.9 ps), far from
 the tree's estimate. The feeds are therefore not the cause. The cause is the top registers that sit in the south channel,
 where the partitions' buses fill the horizontal layers, so their clock
-branches detour. Keeping the top's registers in the central column and the
-north channel is the next change.
+branches detour.
+
+3. Trial: top logic kept in the column
+======================================
+
+Global placement now runs with placement blockages over the south channel
+and the channels beside the partitions, outside the central column, and
+removes them afterwards, so that the port buffers and the repair can still
+use the channels (``7_global_place.tcl``). The top's stages 7 to 10 were
+run from the same floorplan on the same partition views in a separate build
+folder, 4 threads. The figures of both placements are compared below (SS,
+func mode, global route figures before repair).
+
+=========================================== ============= =============
+Figure                                      T3            Trial
+=========================================== ============= =============
+Setup WNS after the clock tree              +11.8 ps      -19.3 ps
+Top register arrival after the clock tree   400 to 630    461 to 542
+Spread, top and partitions, clock tree      309.0 ps      205.9 ps
+M6 overflow after global route              1,032         1,021
+Top register arrival after global route     417 to 1,369  567 to 787
+Spread, top and partitions, global route    1,034.6 ps    437.9 ps
+Setup WNS after global route                -856.9 ps     -376.3 ps
+Hold WNS after global route                 -562.2 ps     -130.8 ps
+=========================================== ============= =============
+
+The top's own registers now lie within 81 ps after the clock tree, and the
+collapse after global route is less than half as deep, but the tree still
+comes about 120 ps later and 220 ps wider once routed. The balance loop
+also stops with the top 99 ps later than the partitions, because its one
+delay stage moves both sides. Both remain open, and the change is kept.

@@ -6,7 +6,33 @@ source flow/common/scan.tcl
 source flow/srp_top/settings.tcl
 open_top_stage 6_pdn.odb
 
+# The top's logic is placed in the central column and the north channel.
+# Registers placed in the south channel beside the partitions' pins took
+# clock branches that global route detoured through the channel, where the
+# buses fill the horizontal layers. The other channels are blocked during
+# global placement only, so that port and repair buffers can still use them.
+set block [ord::get_db_block]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "srp_port"} {
+    lappend partition_boxes [list [$inst getName] [$inst getBBox]]
+  }
+}
+set partition_boxes [lsort -index 0 $partition_boxes]
+set core [$block getCoreArea]
+set west_pair_east [[lindex $partition_boxes 1 1] xMax]
+set east_pair_west [[lindex $partition_boxes 2 1] xMin]
+set partition_south [[lindex $partition_boxes 0 1] yMin]
+set partition_north [[lindex $partition_boxes 0 1] yMax]
+set channel_blockages [list \
+  [odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_pair_east $partition_north] \
+  [odb::dbBlockage_create $block $east_pair_west [$core yMin] [$core xMax] $partition_north]]
+
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Synthesis leaves one tie cell per constant, which then drives every TAP
 # set pin and the reset synchroniser. Each load gets its own tie beside it.
