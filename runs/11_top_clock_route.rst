@@ -109,3 +109,17 @@ collapse after global route is less than half as deep, but the tree still
 comes about 120 ps later and 220 ps wider once routed. The balance loop
 also stops with the top 99 ps later than the partitions, because its one
 delay stage moves both sides. Both remain open, and the change is kept.
+
+With the logic in the column, the latest register after global route is a
+configuration register at 787 ps. Its clock path shows that the delay now
+sits in the upper levels of the tree, whose nets are light but long and
+resistive once routed through the column beside the banks::
+
+   clkbuf_0_clk/Y       (BUFx12f)  56.7 fF   114.1 ps   223.8 ps
+   clkbuf_1_1_0_clk/Y   (BUFx12f)  14.2 fF   218.6 ps   442.4 ps
+   clkbuf_3_4_0_clk/Y   (BUFx12f)  17.2 fF   160.5 ps   658.9 ps
+   clkbuf_leaf_150_clk/Y (BUFx8)   12.5 fF   124.3 ps   835.3 ps
+
+The next step is to keep the upper levels of the top's tree on M6 and M7,
+or to lay them out by hand from the clk pin down the column, before the
+route is taken further.
