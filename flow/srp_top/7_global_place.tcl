@@ -22,7 +22,6 @@ set partition_boxes [lsort -index 0 $partition_boxes]
 set core [$block getCoreArea]
 set west_pair_east [[lindex $partition_boxes 1 1] xMax]
 set east_pair_west [[lindex $partition_boxes 2 1] xMin]
-set partition_south [[lindex $partition_boxes 0 1] yMin]
 set partition_north [[lindex $partition_boxes 0 1] yMax]
 set channel_blockages [list \
   [odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_pair_east $partition_north] \

@@ -66,9 +66,8 @@ clock_tree_synthesis \
 # Each bank gets a buffer of its own beside its clock pin, fed from two
 # levels above its nearest register's leaf. Hung on the leaf itself, the
 # bank's pin and wire slowed the leaf to 250 ps of slew. The nearest
-# registers lie up to 110 um south of the upper banks, and hung one level
-# above the leaf, two banks' wires stretched that branch to 473 um of
-# global route and made its ten leaves 500 ps late.
+# registers lie up to 110 um south of the upper banks, so one level above
+# the leaf the banks' wires would load a branch shared with ten leaves.
 set positions [register_positions $registers]
 foreach bank $banks {
   set clock_pin [$bank findITerm $bank_clock_pin]
