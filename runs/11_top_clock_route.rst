@@ -80,8 +80,8 @@ the tree's estimate. The feeds are therefore not the cause. The cause is the top
 where the partitions' buses fill the horizontal layers, so their clock
 branches detour.
 
-3. Trial: top logic kept in the column
-======================================
+3. Trial T4: top logic kept in the column
+=========================================
 
 Global placement now runs with placement blockages over the south channel
 and the channels beside the partitions, outside the central column, and
