@@ -5,7 +5,9 @@ source flow/srp_top/views.tcl
 set ::clock_tree_built 1
 open_top_stage 11_detail_route.odb
 
-filler_placement $::env(FILL_CELLS)
+# Plain fillers only, as in the partition. The decap cells' metal, dropped
+# in after routing, can break spacing to the wires beside them.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement -verbose
 global_connect
 

@@ -29,6 +29,114 @@ set channel_blockages [list \
 
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Cells left outside the column
+# ----------------------------------------------------------------------------
+# The placer's density target still lets a few hundred cells overlap a
+# blockage. The command snoop registers and their decode, drawn by the ingress
+# pins, stayed in the south channel. They stretched the clock tree's sink
+# region 190 um west, so that its root buffer landed outside the column, and
+# their paths back into the column missed setup by 390 ps once routed. Glue
+# that lies only between one top port and a partition pin goes beside that
+# port, and every other cell outside the column goes to the column's nearer
+# edge. Detailed placement legalises them.
+
+# Combinational cells reached from the given nets towards the loads
+# (forward) or the drivers (backward), stopping at registers and macros
+proc logic_cone {nets direction} {
+  set cells {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $cells $inst]} {
+        continue
+      }
+      dict set cells $inst 1
+      foreach pin [$inst getITerms] {
+        if {$direction eq "forward" ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+set partition_outputs {}
+set partition_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srp_port"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend partition_outputs [$iterm getNet]
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend partition_inputs [$iterm getNet]
+    }
+  }
+}
+set after_partitions [dict create]
+foreach inst [logic_cone $partition_outputs forward] {
+  dict set after_partitions $inst 1
+}
+set before_partitions [dict create]
+foreach inst [logic_cone $partition_inputs backward] {
+  dict set before_partitions $inst 1
+}
+
+set glue {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $control_pins || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set between $after_partitions
+    set cone [logic_cone [list [$bterm getNet]] backward]
+  } else {
+    set between $before_partitions
+    set cone [logic_cone [list [$bterm getNet]] forward]
+  }
+  foreach inst $cone {
+    if {[dict exists $between $inst]} {
+      dict lappend glue $inst $bterm
+    }
+  }
+}
+
+set moved [dict create glue 0 column 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[dict exists $glue $inst] && [llength [dict get $glue $inst]] == 1} {
+    set pin [[lindex [[lindex [dict get $glue $inst] 0] getBPins] 0] getBBox]
+    set y [expr {[$pin yMin] < [$core yMin] + 1000 ? [$core yMin] : [$core yMax] - [$box getDY]}]
+    $inst setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$box getDX]))}] $y
+    dict incr moved glue
+  } elseif {[$box xMax] > $east_pair_west} {
+    $inst setLocation [expr {$east_pair_west - [$box getDX]}] [$box yMin]
+    dict incr moved column
+  } elseif {[$box xMin] < $west_pair_east} {
+    $inst setLocation $west_pair_east [$box yMin]
+    dict incr moved column
+  }
+}
+puts "Cells moved beside their ports: [dict get $moved glue]"
+puts "Cells moved into the column: [dict get $moved column]"
+
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }

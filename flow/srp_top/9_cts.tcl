@@ -87,9 +87,9 @@ foreach bank $banks {
 # ----------------------------------------------------------------------------
 # Partition feed
 # ----------------------------------------------------------------------------
-# One root buffer beside the clk pin drives a trunk along the north channel,
-# and a buffer above each partition drives its clk pin.
-
+# A root buffer beside the clk pin drives one buffer midway between each
+# pair of partitions, and that drives a buffer above each partition's clk
+# pin. Both pairs then see the same wire.
 set clock_port [$block findBTerm clk]
 set register_root [lindex [$clock_net getITerms] 0]
 set register_head "[[$register_root getInst] getName]/[[$register_root getMTerm] getName]"
@@ -104,46 +104,34 @@ set partition_loads [get_pins -of_objects [get_cells -filter "ref_name == srp_po
 insert_clock_buffer $clock_root_buffer clk $partition_loads $root_x $root_y \
   clk_partition_root clk_partition_trunk
 
-foreach clock_pin $partition_pins {
-  set name [[$clock_pin getInst] getName]
-  lassign [$clock_pin getAvgXY] found x y
-  insert_clock_buffer $clock_root_buffer clk_partition_trunk [get_pins $name/clk] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $feed_offset}] clk_feed_$name clk_$name
+foreach {side west east} {west u_port0 u_port1 east u_port2 u_port3} {
+  set pins [list [$block findInst $west] [$block findInst $east]]
+  set pins [lmap inst $pins {$inst findITerm clk}]
+  lassign [[lindex $pins 0] getAvgXY] found west_x y
+  lassign [[lindex $pins 1] getAvgXY] found east_x y
+  insert_clock_buffer $clock_root_buffer clk_partition_trunk [get_pins "$west/clk $east/clk"] \
+    [expr {($west_x + $east_x) / 2.0 / $dbu}] [expr {$y / double($dbu) + 2 * $feed_offset}] \
+    clk_partition_$side clk_partition_${side}_pair
+  foreach clock_pin $pins {
+    set name [[$clock_pin getInst] getName]
+    lassign [$clock_pin getAvgXY] found x y
+    insert_clock_buffer $clock_root_buffer clk_partition_${side}_pair [get_pins $name/clk] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $feed_offset}] clk_feed_$name clk_$name
+  }
 }
+
+# One buffer at the clk pin drives both sides, so that a delay stage added
+# to one side leaves the port's load and the other side's arrival alone.
+insert_clock_buffer $clock_root_buffer clk [get_pins "clk_partition_root/A $register_head"] \
+  $root_x [expr {$root_y - $feed_offset}] clk_root clk_split
 
 # ----------------------------------------------------------------------------
 # Balance at SS
 # ----------------------------------------------------------------------------
-# The mean of the partitions' registers is brought to the mean of the top's
-# by delay buffers at the head of whichever side is early. One side only
-# is ever lengthened, so the loop ends where the sign turns.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set heads [dict create partitions clk_partition_root/A registers $register_head]
-set lengthened ""
-set stages 0
-for {set step 0} {$step < $balance_limit} {incr step} {
-  set arrivals [clock_arrivals ss]
-  set partition_mean 0.0
-  foreach cell [get_cells -filter "ref_name == srp_port"] {
-    set partition_mean [expr {$partition_mean + [lindex [dict get $arrivals [get_full_name $cell]] 1] / 4.0}]
-  }
-  set register_mean [lindex [dict get $arrivals top] 1]
-  set gap [expr {$register_mean - $partition_mean}]
-  puts [format "Balance step %d: top %.1f ps, partitions %.1f ps" $step $register_mean $partition_mean]
-  set side [expr {$gap > 0 ? "partitions" : "registers"}]
-  if {abs($gap) < $balance_tolerance || ($lengthened ne "" && $side ne $lengthened)} {
-    break
-  }
-  set lengthened $side
-
-  insert_clock_buffer $clock_delay_buffer clk [get_pins [dict get $heads $side]] \
-    [expr {$root_x + $feed_offset * ($stages + 1)}] $root_y clk_delay_$stages clk_delayed_$stages
-  dict set heads $side clk_delay_$stages/A
-  incr stages
-  estimate_parasitics -placement
-}
-puts "Delay stages added ahead of the $lengthened: $stages"
+balance_clock_sides $heads $root_x [expr {$root_y - 2 * $feed_offset}] clk_delay -placement
 
 detailed_placement
 estimate_parasitics -placement

@@ -119,3 +119,51 @@ proc report_partition_skew {report} {
   puts [read $channel]
   close $channel
 }
+
+# ----------------------------------------------------------------------------
+# Balance between partitions and top
+# ----------------------------------------------------------------------------
+# Middle of the top's register arrivals less the middle of the partitions'
+# at SS, in ps
+proc clock_gap {} {
+  set arrivals [clock_arrivals ss]
+  set early 1e9
+  set late -1e9
+  dict for {group times} $arrivals {
+    if {$group ne "top"} {
+      set early [expr {min($early, [lindex $times 0])}]
+      set late [expr {max($late, [lindex $times 2])}]
+    }
+  }
+  lassign [dict get $arrivals top] first middle last
+  return [expr {($first + $last - $early - $late) / 2.0}]
+}
+
+# Delay buffers go at the head of whichever side is early. A stage is added
+# only while the gap exceeds half of the last stage's delay, so the loop
+# never overshoots by more than it closes.
+proc balance_clock_sides {heads x y prefix parasitics} {
+  global balance_tolerance balance_limit feed_offset clock_delay_buffer
+  set stage_delay 0.0
+  set previous ""
+  for {set stage 0} {$stage < $balance_limit} {incr stage} {
+    set gap [clock_gap]
+    if {$previous ne ""} {
+      set stage_delay [expr {abs($gap - $previous)}]
+    }
+    puts [format "Balance stage %d: top %+.1f ps from the partitions" $stage $gap]
+    if {abs($gap) < $balance_tolerance || abs($gap) < $stage_delay / 2.0} {
+      break
+    }
+    set side [expr {$gap > 0 ? "partitions" : "registers"}]
+    set head [get_pins [dict get $heads $side]]
+    insert_clock_buffer $clock_delay_buffer [get_name [get_nets -of_objects $head]] $head [expr {$x + $feed_offset * ($stage + 1)}] $y \
+      ${prefix}_$stage ${prefix}ed_$stage
+    dict set heads $side ${prefix}_$stage/A
+    estimate_parasitics $parasitics
+    set previous $gap
+  }
+  puts "Delay stages added: $stage"
+  return $heads
+}
+
