@@ -47,7 +47,8 @@ Partition registers, final      320 to 390   179 to 214
 
 The spread is within the 100 ps target at both corners on the top's own
 reports. The partition's figures come from the minimum and maximum clock
-tree paths of its timing views.
+tree paths of its timing views, which put its registers about 90 ps early
+at SS, so the flat spread is wider (section 5).
 
 2. Global route
 ===============
@@ -111,3 +112,54 @@ guides) reached 40% of the first detailed route pass at 26.5 GB and was
 stopped when the top's sign-off runs started, since together they left
 under 5 GB free. An earlier version that kept the untouched wires grew by
 about 1 GB for each percent of its first pass and was stopped at 20 GB.
+
+5. Sign-off and own checks
+==========================
+
+The whole ``signoff run`` of srp_top and of its mbist power variant ran
+on this database (4 and 3 jobs). They fail the checks below, and every
+failure has its row in ``signoff/pending``::
+
+   OPEN  electrical   13 of 25 items passed
+         fail slew/func/SS: 166 pins over; worst _11563_/A2 1.098 ns (at most 0.32)
+   OPEN  slack        78 of 96 items passed
+         fail setup/func/SS: -0.082119 ns, egr0_dsc_ready to u_port0/egr_dsc_ready
+         fail output_setup/func/SS: -0.090478 ns, u_port0/egr_dsc[89] to egr0_dsc[89]
+         fail hold/func/SS: -0.030161 ns, scan_in[2] to u_xbar.lkp_rsp_entry[122]/SI
+         fail output_setup/capture/SS: -0.13155 ns, rst_n to ing0_ready
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.1613 % (at most 1.8), 22.1 mV at u_port3 (465.468, 130.14)
+         fail drop/VSS: 2.9823 % (at most 1.8), 20.9 mV at u_port0 (57.036, 130.137)
+
+Both runs pass lock, design, size, structure, crossings, grid, bench,
+placement, power, coverage, macros, parasitics, corners, routing, lvs,
+exceptions, clocks, constrained, sdc and gatesim; the func run also
+passes mutants. Sign-off times the partitions by their Liberty views.
+
+The project's own checks on the final netlists and databases gave the
+following results.
+
+================== ======== ==============================================
+Check              Result   Figures
+================== ======== ==============================================
+check-final-top    pass     scan wire 2.63%, channels 7.78 um, 16 chains
+                            of 2,570 to 2,572 flip-flops
+sim-scan-top       pass     16 chains shifted through the lockup latches
+sim-xcheck-top     pass     922 cycles, no unknown control output
+sim-mbist-top      pass     16 memories pass clean; 3 injected faults
+                            (u_port0 state, u_port2 header B, tag bank 1)
+                            each fail their own memory only
+check-flat-timing  fail     SS setup -284.2 ps (TNS -141.1 ns), FF setup
+                            -93.7 ps, hold met (+34.6 ps SS, +3.2 ps FF)
+check-clock-skew   fail     flat spread 159.6 ps at SS, 102.9 ps at FF
+================== ======== ==============================================
+
+Flat timing and flat skew disagree with the top's own figures because the
+partition's registers, timed flat from both netlists and every copy's
+parasitics, are clocked at 420 to 490 ps at SS, while the views' clock
+tree paths (160 to 227 ps beyond the clk pin) put them at 320 to 390 ps.
+The partition's own final report gives 258 to 375 ps beyond its clk pin,
+which matches the flat figure. The top's tree was balanced to the views,
+so its registers are about 90 ps early at SS. The balance has to take the
+partition's latency from its own timing rather than from the views' clock
+tree paths.
