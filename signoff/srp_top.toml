@@ -107,9 +107,9 @@ reason = "IEEE 1149.1 asynchronous TAP reset; it clears only tck registers, and 
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's scan segments and lockup latches are stitched after global placement, between scan_in and the partitions' scan inputs, and each scan_out is rewired to its partition's scan output"
+reason = "the top's scan segments and lockup latches are stitched after global placement, between scan_in and the partitions' scan inputs, and each scan_out is rewired to its partition's scan output; the partitions' scan inputs are block pins, which this list cannot name"
 
 [[allow]]
 what   = "latch"
