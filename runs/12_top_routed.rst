@@ -131,10 +131,19 @@ failure has its row in ``signoff/pending``::
          fail drop/VDD: 3.1613 % (at most 1.8), 22.1 mV at u_port3 (465.468, 130.14)
          fail drop/VSS: 2.9823 % (at most 1.8), 20.9 mV at u_port0 (57.036, 130.137)
 
+The whole run of srp_top ends ``SIGNOFF FAIL`` (23 passed; failed:
+equiv, rtl, ir; open: slack, electrical, levels). Its rtl and equiv checks
+stopped at once, because the configuration listed the partitions' scan
+inputs as inserted ports, which names no port of the netlist. With that
+entry removed, the two checks alone fail on those 16 block pins, which the
+top's lockup latches feed, and rtl also on egr0_dsc[95], behind a register
+that synthesis removed (``signoff/pending``). The figures of the run are in
+``runs/signoff.csv``.
+
 Both runs pass lock, design, size, structure, crossings, grid, bench,
 placement, power, coverage, macros, parasitics, corners, routing, lvs,
 exceptions, clocks, constrained, sdc and gatesim; the func run also
-passes mutants. Sign-off times the partitions by their Liberty views.
+passes mutants and drc (72 minutes of its 76). Sign-off times the partitions by their Liberty views.
 
 The project's own checks on the final netlists and databases gave the
 following results.
