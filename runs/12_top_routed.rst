@@ -143,7 +143,7 @@ that synthesis removed (``signoff/pending``). The figures of the run are in
 Both runs pass lock, design, size, structure, crossings, grid, bench,
 placement, power, coverage, macros, parasitics, corners, routing, lvs,
 exceptions, clocks, constrained, sdc and gatesim; the func run also
-passes mutants and drc (72 minutes of its 76). Sign-off times the partitions by their Liberty views.
+passes mutants and drc (72 minutes). Sign-off times the partitions by their Liberty views.
 
 The project's own checks on the final netlists and databases gave the
 following results.
