@@ -117,8 +117,11 @@ about 1 GB for each percent of its first pass and was stopped at 20 GB.
 ==========================
 
 The whole ``signoff run`` of srp_top and of its mbist power variant ran
-on this database (4 and 3 jobs). They fail the checks below, and every
-failure has its row in ``signoff/pending``::
+on this database (4 and 3 jobs). The mbist run had not finished its drc
+check when the session ended, so it has no verdict and no row in
+``runs/signoff.csv``, and the figures below for it cover only the checks it
+finished. Both fail the checks below, and every failure has its row in
+``signoff/pending``::
 
    OPEN  electrical   13 of 25 items passed
          fail slew/func/SS: 166 pins over; worst _11563_/A2 1.098 ns (at most 0.32)
@@ -140,7 +143,7 @@ top's lockup latches feed, and rtl also on egr0_dsc[95], behind a register
 that synthesis removed (``signoff/pending``). The figures of the run are in
 ``runs/signoff.csv``.
 
-Both runs pass lock, design, size, structure, crossings, grid, bench,
+Both runs passed lock, design, size, structure, crossings, grid, bench,
 placement, power, coverage, macros, parasitics, corners, routing, lvs,
 exceptions, clocks, constrained, sdc and gatesim; the func run also
 passes mutants and drc (72 minutes). Sign-off times the partitions by their Liberty views.
