@@ -132,7 +132,7 @@ failure has its row in ``signoff/pending``::
          fail drop/VSS: 2.9823 % (at most 1.8), 20.9 mV at u_port0 (57.036, 130.137)
 
 Both whole runs end ``SIGNOFF FAIL`` (23 passed; failed: equiv, rtl, ir;
-open: slack, electrical, levels); the mbist run reads 130.6 mW. Its rtl and equiv checks
+open: slack, electrical, levels); the mbist run reads 130.6 mW. Their rtl and equiv checks
 stopped at once, because the configuration listed the partitions' scan
 inputs as inserted ports, which names no port of the netlist. With that
 entry removed, the two checks alone fail on those 16 block pins, which the
