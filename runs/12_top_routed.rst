@@ -23,11 +23,10 @@ took 28 minutes (peak 14.1 GB) and left no DRC marker.
 In run T4 the tree builder's sink region was stretched 190 um west by the
 command snoop registers that the placer had left over the channel
 blockages, so its root buffer landed outside the column and the upper
-levels came 200 to 300 ps late once routed. Global placement now leaves
-no cell outside the column. Glue between a top port and a partition pin
-goes beside its port, and every other cell outside the column goes to the
-column's nearer edge (53 registers in all, 919 glue cells, 237 other
-cells). The clk pin drives one buffer, which feeds the register tree and a
+levels came 200 to 300 ps late once routed. After global placement, glue
+that lies only between one top port and a partition pin now goes beside
+that port (919 cells), and every other cell outside the column goes to the
+column's nearer edge (237 cells, registers among them). The clk pin drives one buffer, which feeds the register tree and a
 partition feed built as a pair of equal branches, and the balance loop adds
 a delay stage only while the gap exceeds half of the last stage. It added
 three stages ahead of the top's registers.
