@@ -2,6 +2,7 @@
 # 4_1_cts.tcl : srp_port clock tree and timing repair
 # ============================================================================
 source flow/common/stage.tcl
+source flow/srp_port/settings.tcl
 source flow/common/clock_feed.tcl
 open_stage 3_3_detail_place.odb
 set block [ord::get_db_block]
@@ -54,45 +55,6 @@ feed_macro_clocks $srams $sram_clock_pin $registers $sram_clock_buffer 1
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Egress ready capture
-# ----------------------------------------------------------------------------
-# egr_ready and egr_dsc_ready arrive 700 ps into the cycle and load the
-# egress output registers through their enables. Those registers sit by the
-# south-east pins, where the tree's leaves come about 50 ps early. With the
-# ready budget at 725 ps the paths missed by 33 ps after repair, and two
-# delay buffers on their leaves cost the outputs 37 ps (run P8). One buffer,
-# about 20 ps at SS, now covers what the 700 ps budget leaves.
-set ready_delay_stages 1
-set ready_delay_buffer BUFx4f_ASAP7_75t_R
-set ready_leaves {}
-set ready_ends [find_timing_paths -from [get_ports {egr_ready egr_dsc_ready}] -path_delay max \
-  -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-foreach path_end $ready_ends {
-  set register [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
-  set clock_pin [$register findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    continue
-  }
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {[lsearch -exact $ready_leaves $leaf] < 0} {
-    lappend ready_leaves $leaf
-  }
-}
-set index 0
-foreach leaf $ready_leaves {
-  set leaf_input [$leaf findITerm A]
-  lassign [$leaf_input getAvgXY] found x y
-  for {set stage 0} {$stage < $ready_delay_stages} {incr stage} {
-    insert_clock_buffer $ready_delay_buffer [[$leaf_input getNet] getName] \
-      [get_pins [$leaf getName]/A] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      clk_ready_delay_${index}_$stage clk_ready_${index}_$stage
-  }
-  incr index
-}
-puts "Egress ready capture: [llength $ready_leaves] leaves delayed by $ready_delay_stages buffers"
-detailed_placement
-
-# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 # Port budgets now count from the registers' mean clock arrival, which the
@@ -109,6 +71,7 @@ report_corner_timing $::env(BUILD_DIR)/reports/4_1_cts_timing_before_repair.rpt
 # Slew and capacitance are repaired first, with the test inputs free as in
 # 3_2_resize.
 free_test_inputs
+set_max_fanout $max_fanout [current_design]
 repair_design
 
 # Hold is repaired with scan_en and test_mode still free, so that shift paths

@@ -2,6 +2,7 @@
 # 5_1_global_route.tcl : srp_port global route on M2 to M5
 # ============================================================================
 source flow/common/stage.tcl
+source flow/srp_port/settings.tcl
 set ::clock_tree_built 1
 open_stage 4_1_cts.odb
 
@@ -61,6 +62,7 @@ global_route -start_incremental
 set setup_margin 30
 set hold_margin  15
 free_test_inputs
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_inputs
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70 \

@@ -86,3 +86,9 @@ set tap_distance       25
 set scan_chains        4
 set scan_column_width  3.24
 set sync_first_stage   ""
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Fanout limit of every repair from 3_2_resize on
+set max_fanout         32
