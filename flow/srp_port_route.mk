@@ -19,17 +19,15 @@ $(eval $(call port_stage,5_2_detail_route,$(PORT_BUILD)/5_1_global_route.odb,5_2
 # ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
-# Slew, setup and hold are repaired again on extracted parasitics, and the
-# block is routed again from its kept guides. With the untouched wires kept,
-# the router's memory passed 19.5 GB within the first fifth of its first
-# pass on 2, 3 and 6 threads alike.
-$(eval $(call port_stage,5_3_eco,$(PORT_BUILD)/5_2_detail_route.odb,5_3_eco,flow/common/vt_swap_apply.tcl))
+# Setup is repaired on extracted parasitics by threshold-voltage swaps
+# alone, so that every routed wire is kept.
+$(eval $(call port_stage,5_3_eco,$(PORT_BUILD)/5_2_detail_route.odb,5_3_eco,flow/common/routed.tcl flow/common/vt_swap_apply.tcl))
 
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 # The final stage writes the database, DEF, netlist and parasitics together.
-$(eval $(call port_stage,final,$(PORT_BUILD)/5_3_eco.odb,6_1_final))
+$(eval $(call port_stage,final,$(PORT_BUILD)/5_3_eco.odb,6_1_final,flow/common/routed.tcl))
 
 NUM_CORES := $(PORT_PLACE_CORES)
 

@@ -95,8 +95,8 @@ $(eval $(call top_stage,8_detail_place,$(TOP_BUILD)/7_repeaters.odb))
 $(eval $(call top_stage,9_cts,$(TOP_BUILD)/8_detail_place.odb,flow/common/clock_feed.tcl))
 $(eval $(call top_stage,10_global_route,$(TOP_BUILD)/9_cts.odb,flow/common/clock_feed.tcl))
 $(eval $(call top_stage,11_detail_route,$(TOP_BUILD)/10_global_route.odb))
-$(eval $(call top_stage,11_eco,$(TOP_BUILD)/11_detail_route.odb,flow/common/vt_swap_apply.tcl))
-$(eval $(call top_stage,12_final,$(TOP_BUILD)/11_eco.odb))
+$(eval $(call top_stage,11_eco,$(TOP_BUILD)/11_detail_route.odb,flow/common/routed.tcl flow/common/vt_swap_apply.tcl))
+$(eval $(call top_stage,12_final,$(TOP_BUILD)/11_eco.odb,flow/common/routed.tcl))
 
 # 12_final also writes the final database, DEF, netlist and parasitics.
 TOP_FINAL_FILES := $(foreach ext,odb def v spef,$(TOP_BUILD)/final.$(ext))
