@@ -300,10 +300,16 @@ top 106 sweeping stuck at 1 in conn_state's mem_ce   Adds only idle memory reads
 ======= ============================================ =====================================================
 
 The partition's sign-off run P13 (commit 7408083, with the ingress ready
-copy) drew its mutants again from the changed RTL. Mutant 18 is the same
-as above, but mutant 102 now sets ``lane_second[2]`` of rec_delineator
-stuck at 0. The argument above rests on lane 13 and does not cover it, no
-test catches it yet, and it is listed as a miss.
+copy) drew its mutants again from the changed RTL and left the same two
+survivors. Its list writes mutant 102 as ``lane_second[2]`` stuck at 0,
+because the mutation tool numbers the bits of the flattened array, in which
+lane 0 is bit 15. In the tool's own netlist the mutated input depends on
+the ``s2_after`` field of lane 13 only, so the argument and proof above
+apply to it. A second marker fits into a beat of 16 bytes after an event in
+lanes 0 to 11, and the bench catches the flag stuck at 0 in each of those
+lanes (misaligned run, which sends second markers after events in lanes 0
+to 3 and after odd fragments). Stuck at 0 in lanes 12 to 15 it passes every
+run.
 
 5. Egress register slices
 ========================

@@ -116,5 +116,6 @@ the one net stand in signoff/pending, with srp_port-mbist's same misses.
 The memory-test variant passes power at 28.78 mW and IR at 0.118% on VDD
 and 0.130% on VSS against 0.3%, and the functional run 0.119% and 0.139%.
 Coverage is 99.8% of lines and 98.5% of branches, and 29 of 30 and 19 of
-20 mutants are caught. Mutant 102 of this run is new (design review,
-section 4) and listed as a miss.
+20 mutants are caught. Mutant 102 of this run is the lane 13 mutant of run
+P10b, written with its bit in the flattened array (design review, section
+4), and stays listed as a miss.
