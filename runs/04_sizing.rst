@@ -105,6 +105,12 @@ with enough egress channels offering. The phase's installs run out after
 about 1,500 edges, so a longer search does not find it either. The reset
 between two edges is therefore not tested below four slots.
 
+The search was then extended by 400 cycles, in which the egress target also
+falls by one channel every 50 cycles, and the phase got 300 more installs
+after its first 700. At four slots the search ends at the same edge as
+before, and the resets run prints the same lines. At 2 and 3 slots it finds
+an edge with all four data channels offering, and every bench run passes.
+
 3. Breakdown by unit and cell kind
 ==================================
 

@@ -13,7 +13,7 @@ module srp_tb;
   localparam int BEAT_DEPTH       = 65536;
   localparam int DATA_DEPTH       = 8192;
   localparam int DESCRIPTOR_DEPTH = 1024;
-  localparam int INSTALL_DEPTH    = 1024;
+  localparam int INSTALL_DEPTH    = 2048;
   localparam int STATUS_DEPTH     = 512;
   localparam int PHASE_DEPTH      = 32;
 
@@ -56,6 +56,8 @@ module srp_tb;
   localparam int STALL_START       = 100;
   localparam int STALL_STAGGER     = 250;
   localparam int EDGE_SEARCH       = 400;
+  localparam int EDGE_STEPS        = 4 * EDGE_SEARCH;
+  localparam int EDGE_LATE         = EDGE_SEARCH;
   localparam int EDGE_PERIOD       = 32;
   localparam int EDGE_HELD         = 24;
 
@@ -940,19 +942,21 @@ module srp_tb;
 
   // rst_n falls a fifth of a period after an edge at which every ingress
   // port and the install port have valid and ready high, with as many egress
-  // data and descriptor channels offering as the traffic allows. Descriptor
-  // ready is held low a few cycles in every eight so that descriptors queue
-  // up, and every egress ready is high again for the next edge, where the
-  // per-cycle monitor requires that nothing is transferred.
+  // data and descriptor channels offering as the traffic allows. Both egress
+  // readies are held low 24 cycles in every 32 so that beats and descriptors
+  // queue up, and every egress ready is high again for the next edge, where
+  // the per-cycle monitor requires that nothing is transferred.
   task automatic reset_between_edges(int phase);
     logic found;
     int   target;
     int   offering;
     int   tries;
+    int   best;
     edge_arming = 1'b1;
     found = 1'b0;
     tries = 0;
-    for (int step = 0; step < 4 * EDGE_SEARCH && tries < EDGE_SEARCH && !found; step++) begin
+    best = 0;
+    for (int step = 0; step < EDGE_STEPS + EDGE_LATE && tries < EDGE_SEARCH && !found; step++) begin
       logic ingress_open;
       @(posedge clk);
       #(period_ns / 5.0);
@@ -963,13 +967,27 @@ module srp_tb;
         offering += int'(egr_valid[port]) + int'(egr_dsc_valid[port]);
       end
       target = 8 - tries / (EDGE_SEARCH / 8);
+
+      // Late steps lower the target with time as well. Below four extractor
+      // slots the ports are open together about half as often, so the count
+      // of open edges alone would not bring the target down before the
+      // traffic ends. The first EDGE_STEPS steps are not affected.
+      if (step >= EDGE_STEPS)
+        target -= 1 + (step - EDGE_STEPS) / (EDGE_SEARCH / 8);
+
       found = ingress_open && offering >= target;
-      if (ingress_open)
+      if (ingress_open) begin
         tries++;
+        best = offering > best ? offering : best;
+      end
     end
     edge_arming = 1'b0;
     if (!found) begin
-      fail("reset between edges: no edge with every ingress port and the install port open");
+      if (tries == 0)
+        fail("reset between edges: no edge with every ingress port and the install port open");
+      else
+        fail($sformatf("reset between edges: %0d edges with the ingress side open, none with enough egress channels offering (at most %0d)",
+                       tries, best));
       pulse_reset(phase, 20);
       return;
     end

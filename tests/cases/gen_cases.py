@@ -1870,10 +1870,19 @@ def run_resets():
     for port in range(4):
         case.idle(port, 1500)
         interleave(case, port, writes[port], 64)
-    for number, slot in enumerate(case.rng.sample(range(1024), 700)):
-        entry = table_entry(1, case.rng.randrange(4), case.rng.randrange(255),
-                            case.rng.getrandbits(32), case.rng.getrandbits(30))
-        case.install(slot, entry, sync=(0, first + 10 + number))
+
+    # The installs keep the install port busy for the whole edge search,
+    # which runs about 2,000 cycles at two or three extractor slots. The last
+    # 300 are a second draw from the slots still free, so the slots and
+    # entries of the first 700 do not depend on them.
+    used = []
+    for count in (700, 300):
+        free = [slot for slot in range(1024) if slot not in used]
+        for slot in case.rng.sample(free, count):
+            entry = table_entry(1, case.rng.randrange(4), case.rng.randrange(255),
+                                case.rng.getrandbits(32), case.rng.getrandbits(30))
+            case.install(slot, entry, sync=(0, first + 10 + len(used)))
+            used.append(slot)
     case.rng = shared
     case.end()
 
