@@ -170,10 +170,6 @@ proc cone_ends {net} {
   return [list $pins $registers]
 }
 
-# The slices' resets and the egress interface enables go with them: left in
-# the column and by the partitions' north-edge reset pins, they missed setup
-# to the egr3 pins and slice registers by up to 218 ps (trial T9f).
-set slice_pattern {^(u_egr[0-9]_slice\.|u_egr[0-9]_(dsc_)?enable\.|u_reset\.slice_rst_n)}
 set halo [expr {$macro_halo + 0.5}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set channel_rows [expr {int(($partition_south - $halo * $dbu - [$core yMin]) / $row_height)}]

@@ -29,7 +29,54 @@ foreach cell [get_cells -filter "ref_name == srp_port"] {
 }
 
 # ----------------------------------------------------------------------------
-# Register tree
+# South channel registers off the column's tree
+# ----------------------------------------------------------------------------
+# The egress slices lie in the south channel's east half, up to 250 um from
+# the column. On one tree with the column they drew its root to x = 404 um,
+# and the top's registers came 150 ps apart (trial T9h). The registers that
+# the repeater stage placed by the egress pins get a tree of their own under
+# a root buffer at their centre, fed from the clk pin by repeaters once both
+# trees are built. They are found by name, because detailed placement moves
+# some of them up to 67 um out of the channel.
+set south_patterns [list $slice_pattern]
+set south_net [odb::dbNet_create $block clk_south]
+set south_registers [dict create]
+set south_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach pattern $south_patterns {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend south_pins $iterm
+      dict set south_registers [$inst getName] 1
+      break
+    }
+  }
+}
+if {![llength $south_pins]} {
+  error "no register of the south pins on [$clock_net getName]"
+}
+set south_x 0
+set south_y 0
+foreach iterm $south_pins {
+  lassign [$iterm getAvgXY] found x y
+  set south_x [expr {$south_x + $x}]
+  set south_y [expr {$south_y + $y}]
+  $iterm disconnect
+  $iterm connect $south_net
+}
+set south_x [expr {round($south_x / [llength $south_pins])}]
+set south_y [expr {round($south_y / [llength $south_pins])}]
+set south_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_south_root]
+$south_root setLocation $south_x $south_y
+$south_root setPlacementStatus PLACED
+[$south_root findITerm Y] connect $south_net
+puts "South channel registers: [llength $south_pins], root at ([expr {$south_x / double($dbu)}], [expr {$south_y / double($dbu)}]) um"
+
+# ----------------------------------------------------------------------------
+# Register trees
 # ----------------------------------------------------------------------------
 # The platform's clock wire model is 51 ohm/um. The tree is routed on M4 to
 # M7 and mostly on M5, at 19 ohm/um.
@@ -41,6 +88,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Its branches are placed freely here and legalised into the channels, and
 # small clusters keep the leaves short.
 clock_tree_synthesis \
+  -clk_nets "[$clock_net getName] clk_south" \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
@@ -93,20 +141,50 @@ foreach {side west east} {west u_port0 u_port1 east u_port2 u_port3} {
   }
 }
 
-# One buffer at the clk pin drives both sides, so that a delay stage added
-# to one side leaves the port's load and the other side's arrival alone.
-insert_clock_buffer $clock_root_buffer clk [get_pins "clk_partition_root/A $register_head"] \
+# ----------------------------------------------------------------------------
+# South channel feed
+# ----------------------------------------------------------------------------
+# Repeaters at most south_feed_span apart run from the south root west along
+# the south channel and up the column to the clk pin.
+set south_head clk_south_root/A
+[$south_root findITerm A] connect $clock_net
+set south_x [expr {$south_x / double($dbu)}]
+set south_y [expr {$south_y / double($dbu)}]
+set feed_length [expr {abs($south_x - $root_x) + abs($root_y - $south_y)}]
+set feed_stages [expr {int(ceil($feed_length / $south_feed_span)) - 1}]
+for {set stage 1} {$stage <= $feed_stages} {incr stage} {
+  set distance [expr {$feed_length * $stage / ($feed_stages + 1)}]
+  set along [expr {abs($south_x - $root_x)}]
+  if {$distance <= $along} {
+    set x [expr {$south_x + ($root_x - $south_x) * $distance / $along}]
+    set y $south_y
+  } else {
+    set x $root_x
+    set y [expr {$south_y + $distance - $along}]
+  }
+  insert_clock_buffer $clock_root_buffer [$clock_net getName] [get_pins $south_head] $x $y \
+    clk_south_feed_$stage clk_south_feed_${stage}_net
+  set south_head clk_south_feed_$stage/A
+}
+
+# One buffer drives both register trees, and one at the clk pin drives the
+# registers and the partitions, so that a delay stage added to one side
+# leaves the port's load and the other side's arrival alone.
+insert_clock_buffer $clock_root_buffer clk [get_pins "$register_head $south_head"] \
+  $root_x [expr {$root_y - 2 * $feed_offset}] clk_registers clk_register_split
+insert_clock_buffer $clock_root_buffer clk [get_pins "clk_partition_root/A clk_registers/A"] \
   $root_x [expr {$root_y - $feed_offset}] clk_root clk_split
 
 # ----------------------------------------------------------------------------
-# Late leaves
+# Leaves off the median
 # ----------------------------------------------------------------------------
-# The tree's branches lie in the column's south half with most registers.
-# The few registers further north (partition resets, lockup latches) hang
-# on leaves fed over wires of up to 140 um, and came 45 to 95 ps after the
-# median register at SS. Such a leaf is fed again from the tree's first
-# level, and delay stages go in front of it until its registers are back
-# at the median.
+# The column tree's branches lie in its south half with most registers. The
+# few registers further north (partition resets, lockup latches) hang on
+# leaves fed over wires of up to 140 um, and came 45 to 95 ps after the
+# median register at SS. Such a leaf is fed again from its tree's first
+# level. Delay stages then go in front of every leaf more than leaf_limit
+# off its tree's median, early or late, until its registers are back at the
+# median.
 proc leaf_arrival {pins} {
   sta::worst_slack_cmd max
   set times {}
@@ -116,55 +194,73 @@ proc leaf_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+proc trim_leaves {arrivals first_level prefix} {
+  global leaf_limit balance_limit clock_delay_buffer feed_offset
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set times {}
+  set leaves [dict create]
+  set leaf_pins [dict create]
+  dict for {pin time} $arrivals {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend times $time
+    dict lappend leaves [$iterm getNet] $time
+    dict lappend leaf_pins [$iterm getNet] $pin
+  }
+  set times [lsort -real $times]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  puts [format "%s tree at SS: %d registers, %.1f to %.1f ps, median %.1f ps" $prefix \
+    [llength $times] [lindex $times 0] [lindex $times end] $median]
+
+  set trimmed 0
+  dict for {leaf_net leaf_times} $leaves {
+    set late [expr {[tcl::mathfunc::max {*}$leaf_times] >= $median + $leaf_limit}]
+    set early [expr {[tcl::mathfunc::min {*}$leaf_times] <= $median - $leaf_limit}]
+    if {!$late && !$early} {
+      continue
+    }
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    set leaf_input [$leaf_buffer findITerm A]
+    lassign [$leaf_input getAvgXY] found x y
+    if {$late && [$leaf_input getNet] ne $first_level} {
+      $leaf_input disconnect
+      $leaf_input connect $first_level
+    }
+    set head [$leaf_buffer getName]/A
+    set pins [dict get $leaf_pins $leaf_net]
+    for {set stage 0} {$stage < $balance_limit} {incr stage} {
+      estimate_parasitics -placement
+      set gap [expr {$median - [leaf_arrival $pins]}]
+      if {$gap <= 0 || ($stage > 0 && $gap < $stage_delay / 2.0)} {
+        break
+      }
+      set name ${prefix}_leaf_delay_${trimmed}_$stage
+      insert_clock_buffer $clock_delay_buffer [get_name [get_nets -of_objects [get_pins $head]]] [get_pins $head] \
+        [expr {$x / double($dbu) - $feed_offset * ($stage + 1)}] [expr {$y / double($dbu)}] $name ${name}_net
+      set head $name/A
+      estimate_parasitics -placement
+      set stage_delay [expr {$gap - ($median - [leaf_arrival $pins])}]
+    }
+    puts [format "Leaf %s (%s) with %d delay stages, %+.1f ps from the median" [$leaf_buffer getName] \
+      [expr {$late ? "late, fed from the first level" : "early"}] $stage [expr {[leaf_arrival $pins] - $median}]]
+    incr trimmed
+  }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set times {}
-set leaves [dict create]
-set leaf_pins [dict create]
+set column_arrivals [dict create]
+set south_arrivals [dict create]
 dict for {pin time} [register_clock_arrivals ss] {
-  set iterm [sta::sta_to_db_pin $pin]
-  lappend times $time
-  dict lappend leaves [$iterm getNet] $time
-  dict lappend leaf_pins [$iterm getNet] $pin
+  if {[dict exists $south_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+    dict set south_arrivals $pin $time
+  } else {
+    dict set column_arrivals $pin $time
+  }
 }
-set times [lsort -real $times]
-set median [lindex $times [expr {[llength $times] / 2}]]
-puts [format "Top registers at SS: %.1f to %.1f ps, median %.1f ps" [lindex $times 0] [lindex $times end] $median]
-
-set first_level [[[$register_root getInst] getFirstOutput] getNet]
-set refed 0
-dict for {leaf_net leaf_times} $leaves {
-  if {[tcl::mathfunc::max {*}$leaf_times] < $median + $late_leaf_limit} {
-    continue
-  }
-  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-  set leaf_input [$leaf_buffer findITerm A]
-  if {[$leaf_input getNet] eq $first_level} {
-    continue
-  }
-  lassign [$leaf_input getAvgXY] found x y
-  $leaf_input disconnect
-  $leaf_input connect $first_level
-  set head [$leaf_buffer getName]/A
-  for {set stage 0} {$stage < $balance_limit} {incr stage} {
-    estimate_parasitics -placement
-    set early [expr {$median - [leaf_arrival [dict get $leaf_pins $leaf_net]]}]
-    if {$stage > 0 && $early < $stage_delay / 2.0} {
-      break
-    }
-    if {$early <= 0} {
-      break
-    }
-    set name clk_leaf_delay_${refed}_$stage
-    insert_clock_buffer $clock_delay_buffer [get_name [get_nets -of_objects [get_pins $head]]] [get_pins $head] \
-      [expr {$x / double($dbu) - $feed_offset * ($stage + 1)}] [expr {$y / double($dbu)}] $name ${name}_net
-    set head $name/A
-    estimate_parasitics -placement
-    set stage_delay [expr {$early - ($median - [leaf_arrival [dict get $leaf_pins $leaf_net]])}]
-  }
-  puts [format "Leaf %s fed from the first level with %d delay stages, %+.1f ps from the median" \
-    [$leaf_buffer getName] $stage [expr {[leaf_arrival [dict get $leaf_pins $leaf_net]] - $median}]]
-  incr refed
+set south_tree_root [lindex [$south_net getITerms] 0]
+foreach {arrivals tree_root prefix} [list $column_arrivals $register_root clk_column \
+                                         $south_arrivals $south_tree_root clk_south] {
+  trim_leaves $arrivals [[[$tree_root getInst] getFirstOutput] getNet] $prefix
 }
 
 # ----------------------------------------------------------------------------
@@ -172,8 +268,27 @@ dict for {leaf_net leaf_times} $leaves {
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set heads [dict create partitions clk_partition_root/A registers $register_head]
-balance_clock_sides $heads $root_x [expr {$root_y - 2 * $feed_offset}] clk_delay -placement
+# The south channel's registers are brought level with the column first,
+# then both with the partitions.
+proc south_gap {} {
+  global south_registers
+  set south {}
+  set column {}
+  dict for {pin time} [register_clock_arrivals ss] {
+    if {[dict exists $south_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend south $time
+    } else {
+      lappend column $time
+    }
+  }
+  return [expr {([tcl::mathfunc::min {*}$south] + [tcl::mathfunc::max {*}$south]
+                 - [tcl::mathfunc::min {*}$column] - [tcl::mathfunc::max {*}$column]) / 2.0}]
+}
+
+set heads [dict create south $south_head column $register_head]
+balance_clock_sides $heads $root_x [expr {$root_y - 3 * $feed_offset}] clk_south_delay -placement south_gap
+set heads [dict create registers clk_registers/A partitions clk_partition_root/A]
+balance_clock_sides $heads $root_x [expr {$root_y - 2 * $feed_offset}] clk_delay -placement clock_gap
 
 detailed_placement
 estimate_parasitics -placement

@@ -98,6 +98,12 @@ set repeater_cell      BUFx12f_ASAP7_75t_R
 set repeater_span      120.0
 set port_buffer_cell   BUFx6f_ASAP7_75t_R
 
+# Registers placed by the egress pins: the slices, their resets and the
+# egress interface enables. Left in the column and by the partitions'
+# north-edge reset pins, the last two missed setup to the egr3 pins and
+# slice registers by up to 218 ps (trial T9f).
+set slice_pattern      {^(u_egr[0-9]_slice\.|u_egr[0-9]_(dsc_)?enable\.|u_reset\.slice_rst_n)}
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
@@ -114,7 +120,8 @@ set cluster_diameter   20
 set feed_offset        2.0
 set balance_tolerance  10.0
 set balance_limit      30
-set late_leaf_limit    40.0
+set leaf_limit         40.0
+set south_feed_span    100.0
 set setup_margin       30
 set hold_margin        15
 

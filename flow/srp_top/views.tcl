@@ -137,23 +137,25 @@ proc clock_gap {} {
   return [expr {($first + $last - $early - $late) / 2.0}]
 }
 
-# Delay buffers go at the head of whichever side is early. A stage is added
-# only while the gap exceeds half of the last stage's delay, so the loop
-# never overshoots by more than it closes.
-proc balance_clock_sides {heads x y prefix parasitics} {
+# Delay buffers go at the head of whichever side is early. The gap command
+# gives the first side of heads less the second in ps. A stage is added only
+# while the gap exceeds half of the last stage's delay, so the loop never
+# overshoots by more than it closes.
+proc balance_clock_sides {heads x y prefix parasitics gap_command} {
   global balance_tolerance balance_limit feed_offset clock_delay_buffer
+  lassign [dict keys $heads] first second
   set stage_delay 0.0
   set previous ""
   for {set stage 0} {$stage < $balance_limit} {incr stage} {
-    set gap [clock_gap]
+    set gap [$gap_command]
     if {$previous ne ""} {
       set stage_delay [expr {abs($gap - $previous)}]
     }
-    puts [format "Balance stage %d: top %+.1f ps from the partitions" $stage $gap]
+    puts [format "Balance stage %d: %s %+.1f ps from the %s" $stage $first $gap $second]
     if {abs($gap) < $balance_tolerance || abs($gap) < $stage_delay / 2.0} {
       break
     }
-    set side [expr {$gap > 0 ? "partitions" : "registers"}]
+    set side [expr {$gap > 0 ? $second : $first}]
     set head [get_pins [dict get $heads $side]]
     insert_clock_buffer $clock_delay_buffer [get_name [get_nets -of_objects $head]] $head [expr {$x + $feed_offset * ($stage + 1)}] $y \
       ${prefix}_$stage ${prefix}ed_$stage
@@ -165,11 +167,6 @@ proc balance_clock_sides {heads x y prefix parasitics} {
   return $heads
 }
 
-# ----------------------------------------------------------------------------
-# Global route overflow
-# ----------------------------------------------------------------------------
-# Overflow summed over a congestion report's gcells
-# The router writes no report when no gcell overflows.
 proc report_overflow {report} {
   set text ""
   if {[file exists $report]} {
