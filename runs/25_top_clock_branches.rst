@@ -58,7 +58,9 @@ across 200 um to the compare in the column, through the command count to
 ``u_ing0_enable.g_hold.hold_q`` (-103.5 ps), which is clocked 70 ps ahead
 of the mean arrival that the input budget counts from. The slices' tree is
 about 200 ps slower than the column's, so the column took seven delay
-stages and the partitions one.
+stages and the partitions one. The stage was run again at commit a54eac0, after
+T10b and T10c had been taken out (trial T10d), and printed the same tree,
+balance and timing figures.
 
 2. Trials T10b and T10c: ingress registers by their pins (dropped)
 ==================================================================
