@@ -167,6 +167,11 @@ proc balance_clock_sides {heads x y prefix parasitics gap_command} {
   return $heads
 }
 
+# ----------------------------------------------------------------------------
+# Global route overflow
+# ----------------------------------------------------------------------------
+# Overflow summed over a congestion report's gcells
+# The router writes no report when no gcell overflows.
 proc report_overflow {report} {
   set text ""
   if {[file exists $report]} {
