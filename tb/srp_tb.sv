@@ -24,19 +24,21 @@ module srp_tb;
   localparam logic [3:0] ENTRY_REPEAT      = 4'h4;
   localparam logic [3:0] ENTRY_END         = 4'hF;
 
-  localparam int ACTION_NONE        = 0;
-  localparam int ACTION_RESET_MID   = 2;
-  localparam int ACTION_MBIST_MID   = 3;
-  localparam int ACTION_TRST_MID    = 4;
-  localparam int ACTION_MBIST_IDLE  = 5;
-  localparam int ACTION_MBIST_ABORT = 6;
-  localparam int ACTION_RESET_EDGE  = 7;
+  localparam int ACTION_NONE          = 0;
+  localparam int ACTION_RESET_MID     = 2;
+  localparam int ACTION_MBIST_MID     = 3;
+  localparam int ACTION_TRST_MID      = 4;
+  localparam int ACTION_MBIST_IDLE    = 5;
+  localparam int ACTION_MBIST_ABORT   = 6;
+  localparam int ACTION_RESET_EDGE    = 7;
+  localparam int ACTION_COMMAND_LIMIT = 8;
 
   localparam int EGRESS_READY       = 0;
   localparam int EGRESS_RANDOM      = 1;
   localparam int EGRESS_LONG_STALLS = 2;
   localparam int EGRESS_HOLD_PORT   = 3;
   localparam int EGRESS_RELEASE     = 4;
+  localparam int EGRESS_HOLD_STATUS = 5;
 
   localparam int FLAG_STRICT_RATE = 1;
   localparam int FLAG_THROUGHPUT  = 2;
@@ -60,6 +62,7 @@ module srp_tb;
   localparam int EDGE_LATE         = EDGE_SEARCH;
   localparam int EDGE_PERIOD       = 32;
   localparam int EDGE_HELD         = 24;
+  localparam int COMMAND_LIMIT     = 4;
 
   // ==========================================================================
   // Clocks and design
@@ -273,6 +276,19 @@ module srp_tb;
   int     races_forced;
   int     clears_checked;
 
+  // Configuration commands awaiting their status on egress 0
+  int     commands_open;
+  int     commands_counted;
+  int     commands_most;
+  int     limit_cycles;
+  int     limit_breaches;
+  logic   limit_watch;
+  logic   fourth_accepted;
+  logic   status_at_limit;
+  int     watch_held;
+  int     watch_falls;
+  int     watch_rises;
+
   // Open segment of each port, and clears sent but not yet answered
   logic         segment_open  [4];
   logic [7:0]   segment_conn  [4];
@@ -395,6 +411,8 @@ module srp_tb;
       $display("checked: %0d install races, %0d required the new entry", races_seen, races_forced);
     if (clears_checked > 0)
       $display("checked: %0d clears sent between segments of their connection", clears_checked);
+    $display("checked: %0d commands, at most %0d awaiting their status, %0d cycles at the limit of %0d, ready in %0d of them",
+             commands_counted, commands_most, limit_cycles, COMMAND_LIMIT, limit_breaches);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -468,6 +486,14 @@ module srp_tb;
         descriptor_held[port] = 1'b0;
         descriptor_seen[port] = 1'b0;
       end
+    end
+
+    if (judging && rst_n)
+      monitor_commands();
+    else begin
+      commands_open = 0;
+      fourth_accepted = 1'b0;
+      status_at_limit = 1'b0;
     end
 
     // rst_n abandons open segments and clears
@@ -556,6 +582,53 @@ module srp_tb;
     end
     if (ing_eos[port])
       segment_open[port] = 1'b0;
+  endtask
+
+  // Command limit
+  // A command counts from its ingress handshake until its status is accepted
+  // on egress 0. Partition 0 can also lower ing0_ready for reasons that no pin
+  // shows, so a low ready below the limit is an error only in the
+  // command-limit phase, where port 0 carries nothing but one command segment.
+  task automatic monitor_commands();
+    logic accepted;
+    logic answered;
+    accepted = ing_valid[0] && ing_ready[0] && ing_conn[0] == 8'd255;
+    answered = egr_dsc_valid[0] && egr_dsc_ready[0] && egr_dsc[0][95:92] == 4'h8;
+
+    if (commands_open >= COMMAND_LIMIT) begin
+      limit_cycles++;
+      if (ing_ready[0] !== 1'b0) begin
+        limit_breaches++;
+        if (answered)
+          fail($sformatf("ingress 0 ready with %0d commands awaiting their status, one answered in this cycle",
+                         commands_open));
+        else
+          fail($sformatf("ingress 0 ready with %0d commands awaiting their status", commands_open));
+      end
+    end
+
+    if (limit_watch) begin
+      if (commands_open < COMMAND_LIMIT && ing_ready[0] !== 1'b1)
+        fail($sformatf("ingress 0 not ready with %0d commands awaiting their status", commands_open));
+      if (commands_open >= COMMAND_LIMIT)
+        watch_held++;
+      if (fourth_accepted && ing_ready[0] === 1'b0)
+        watch_falls++;
+      if (status_at_limit && accepted)
+        watch_rises++;
+    end
+
+    fourth_accepted = accepted && !answered && commands_open == COMMAND_LIMIT - 1;
+    status_at_limit = answered && !accepted && commands_open == COMMAND_LIMIT;
+    if (accepted)
+      commands_counted++;
+    commands_open += int'(accepted) - int'(answered);
+    if (commands_open < 0) begin
+      fail("status descriptor on egress 0 with no command awaiting it");
+      commands_open = 0;
+    end
+    if (commands_open > commands_most)
+      commands_most = commands_open;
   endtask
 
   task automatic drive_ingress();
@@ -668,6 +741,9 @@ module srp_tb;
           end
         EGRESS_RELEASE:
           data_ready = hold_cycle >= 0 && cycle >= hold_cycle + release_offset + port * release_step;
+        EGRESS_HOLD_STATUS:
+          if (port == mode_port && cycle - phase_start < phase_param)
+            descriptor_ready = 1'b0;
         default: ;
       endcase
       if (edge_arming) begin
@@ -1025,6 +1101,17 @@ module srp_tb;
       fail($sformatf("tid_ready did not rise within %0d cycles of reset", READY_AFTER_RESET));
   endtask
 
+  task automatic check_command_limit();
+    $display("command limit: %0d cycles with four commands awaiting their status, ready fell %0d times after a fourth command, a waiting command was taken %0d times in the cycle after a status left",
+             watch_held, watch_falls, watch_rises);
+    if (watch_held == 0)
+      fail("command limit: four commands never awaited their status together");
+    if (watch_falls == 0)
+      fail("command limit: ready never fell in the cycle after a fourth command");
+    if (watch_rises == 0)
+      fail("command limit: no waiting command was taken in the cycle after a status left");
+  endtask
+
   task automatic wait_phase_cycles(int cycles);
     while (cycle - phase_start < cycles)
       @(posedge clk);
@@ -1262,7 +1349,9 @@ module srp_tb;
   //                                   lane and cut
   //   configuration     R12 R15       registers, parse enable, clear of a
   //                                   connection held by egress back-pressure
-  //                                   or displaced by a later connection
+  //                                   or displaced by a later connection,
+  //                                   port 0 held by four commands awaiting
+  //                                   their status
   //   install           R1 R7         races, misses with payload, READDIR reply
   //   errors            R3            framing lost, truncation, limits, grid,
   //                                   payloads cut by an empty last fragment
@@ -1311,6 +1400,17 @@ module srp_tb;
     races_seen = 0;
     races_forced = 0;
     clears_checked = 0;
+    commands_open = 0;
+    commands_counted = 0;
+    commands_most = 0;
+    limit_cycles = 0;
+    limit_breaches = 0;
+    limit_watch = 1'b0;
+    fourth_accepted = 1'b0;
+    status_at_limit = 1'b0;
+    watch_held = 0;
+    watch_falls = 0;
+    watch_rises = 0;
     figure_throughput = -1;
     for (int port = 0; port < 4; port++) begin
       ingress_pointer[port] = 0;
@@ -1466,6 +1566,16 @@ module srp_tb;
         check_bypass("after rst_n between edges");
         tap_reset();
         check_idcode("after Test-Logic-Reset");
+      end
+
+      ACTION_COMMAND_LIMIT: begin
+        watch_held = 0;
+        watch_falls = 0;
+        watch_rises = 0;
+        limit_watch = 1'b1;
+        drain(phase);
+        limit_watch = 1'b0;
+        check_command_limit();
       end
 
       ACTION_TRST_MID: begin

@@ -28,19 +28,21 @@ ENTRY_IDLE        = 0x3
 ENTRY_REPEAT      = 0x4
 ENTRY_END         = 0xF
 
-ACTION_NONE        = 0
-ACTION_RESET_MID   = 2
-ACTION_MBIST_MID   = 3
-ACTION_TRST_MID    = 4
-ACTION_MBIST_IDLE  = 5
-ACTION_MBIST_ABORT = 6
-ACTION_RESET_EDGE  = 7
+ACTION_NONE          = 0
+ACTION_RESET_MID     = 2
+ACTION_MBIST_MID     = 3
+ACTION_TRST_MID      = 4
+ACTION_MBIST_IDLE    = 5
+ACTION_MBIST_ABORT   = 6
+ACTION_RESET_EDGE    = 7
+ACTION_COMMAND_LIMIT = 8
 
 EGRESS_READY       = 0
 EGRESS_RANDOM      = 1
 EGRESS_LONG_STALLS = 2
 EGRESS_HOLD_PORT   = 3
 EGRESS_RELEASE     = 4
+EGRESS_HOLD_STATUS = 5
 
 FLAG_STRICT_RATE = 1
 FLAG_THROUGHPUT  = 2
@@ -1335,6 +1337,13 @@ def run_configuration():
                 fresh = rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(150), 40))
             send_stream(case, port, cleared, frame, fresh, (64,))
             case.clear(port, cleared)
+    case.end()
+
+    # Four commands awaiting their status
+    # One segment of eight reads meets port 0's held descriptor channel, so
+    # the fifth read waits at the pins until the first status leaves.
+    case.begin(action=ACTION_COMMAND_LIMIT, egress=EGRESS_HOLD_STATUS, port=0, param=60)
+    case.reads([ID_ADDRESS, CTRL_ADDRESS] * 4)
     case.end()
 
     case.final_reads()
