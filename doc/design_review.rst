@@ -299,6 +299,11 @@ top 106 sweeping stuck at 1 in conn_state's mem_ce   Adds only idle memory reads
                                                      after a functional read. Proved (task conn_state).
 ======= ============================================ =====================================================
 
+The top's mutant run on the command-limit change (design review rows E9 and
+E10) drew the same mutants 8, 101, 102, 105 and 106, and all five survived
+again. Its mutant 30 is another change, which the bench caught, so the row
+of top 30 stands for the earlier draw only.
+
 The partition's sign-off run P13 (commit 7408083, with the ingress ready
 copy) drew its mutants again from the changed RTL and left the same two
 survivors. Its list writes mutant 102 as ``lane_second[2]`` stuck at 0,
@@ -318,7 +323,8 @@ The egress handshake of u_port0 does not fit one cycle (specification,
 section 5.5), so every egress port now ends in a register slice beside its
 pins, with registered readies towards the partition. The change was
 reviewed before it went into the design, on a first draft whose findings
-were E1 to E7, and E8 came from the testbench on the second draft. The
+were E1 to E7, and E8 came from the testbench on the second draft. E9
+came from the testbench's command-limit check and E10 from a top trial. The
 table gives each finding and its fix in the design. Rows whose coverage
 names a top run stay open until that run has been made.
 
@@ -379,6 +385,23 @@ E8   A data beat left the slice before    high     A beat waits at the pins whil
      partition, not the pins (8 of 16
      bench runs failed on the second
      draft).
+
+E9   Commands were counted until their    high     A command is counted until its       command limit
+     status entered port 0's egress                status's handshake at the egr0_dsc   check (every
+     slice, not until it left the pins,            pins (kind 8), so the statuses in    run), configu-
+     so port 0 took a fifth and a sixth            the slice count too.                 ration run's
+     command while two statuses waited                                                  command-limit
+     in the slice, and took a command in                                                phase
+     the cycle in which a status left
+     with four waiting (all 12 runs
+     failed the testbench's new
+     command-limit check).
+
+E10  The accept hold register took the    medium   The count runs from the registered   command limit
+     command compare, the count and its            command, and the hold is decoded     check, top trial
+     decode in one cycle from ing0_conn,           from registers after the enable, in  T11 timing
+     250 um from the column (trial                 the same cycle as before, so the
+     T10a: SS setup -103.5 ps).                    pins see no change.
 ==== ==================================== ======== ==================================== ================
 
 Checked and found sound: a descriptor before its first data beat, freedom

@@ -493,7 +493,10 @@ address and a zero value. Opcode 0 is unknown (result 1). A write to CTRL
 returns the command's whole data field, of which bits 3:0 are stored.
 Commands run one at a time in arrival order, and a clear's status waits for
 the partition's write, so later statuses wait behind it. Port 0 stops
-accepting while four commands are between their handshake and their status. A write to
+accepting while four commands are between their handshake and the handshake
+of their status on egr0_dsc. ing0_ready is then low from the cycle after the
+fourth command's handshake through the cycle in which a status is taken. A
+write to
 CTRL during traffic takes effect for records whose header completes after
 its status has left; records whose header completes before then may see
 either value. A counter read during traffic returns a value between those

@@ -8,7 +8,7 @@ module config_unit (
   input  logic [73:0] beat_fields,
   input  logic [4:0]  beat_bytes,
   input  logic [7:0]  beat_conn,
-  output logic        accept_hold_next,
+  output logic        accept_hold,
   output logic [3:0]  parse_enable,
   input  logic [3:0]  evt_desc,
   input  logic [3:0]  evt_hit,
@@ -23,7 +23,7 @@ module config_unit (
   output logic        status_load,
   output logic [91:0] status_next,
   input  logic        status_pending,
-  input  logic        status_sent
+  input  logic        status_left
 );
 
   localparam logic [7:0]  CONFIG_CONN  = 8'hFF;
@@ -113,21 +113,21 @@ module config_unit (
   end
 
   // Accept hold
-  // Counts every command from its handshake until its status has left.
+  // Counts every command from the cycle after its handshake until its status
+  // has left port 0's descriptor pins, so that the statuses waiting in the
+  // egress slice count too. The command taken in the cycle before is added by
+  // the hold term itself, so that ing0's pins reach no register through the
+  // count.
   logic [2:0] outstanding;
-  logic [2:0] outstanding_next;
-
-  assign outstanding_next = outstanding + {2'd0, beat_command} - {2'd0, status_sent};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       outstanding <= 3'd0;
     else
-      outstanding <= outstanding_next;
+      outstanding <= outstanding + {2'd0, snoop_valid} - {2'd0, status_left};
   end
 
-  // The hold register itself sits in port 0's ingress enable, by its pins
-  assign accept_hold_next = rst_n && (outstanding_next == 3'(QUEUE_DEPTH));
+  assign accept_hold = (outstanding == 3'(QUEUE_DEPTH)) || (snoop_valid && (outstanding == 3'(QUEUE_DEPTH - 1)));
 
   // ==========================================================================
   // Head command fields

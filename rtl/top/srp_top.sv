@@ -97,8 +97,8 @@ module srp_top (
   logic [3:0]        egress_enable;
   logic [3:0]        descriptor_enable;
   logic              install_enable;
-  logic              port0_hold_next;
-  logic              config_hold_next;
+  logic              port0_released;
+  logic              config_hold;
 
   logic [3:0]        part_ing_valid;
   logic [3:0]        part_ing_ready;
@@ -117,7 +117,7 @@ module srp_top (
   logic              status_load;
   logic [91:0]       status_next;
   logic              status_pending;
-  logic              status_sent;
+  logic              status_left;
 
   logic [3:0]        parse_enable;
   logic [3:0]        lkp_req_valid;
@@ -185,16 +185,19 @@ module srp_top (
   // ==========================================================================
   // Each interface has its own enable, placed by its pins, so that no gate at
   // a pin is driven from a register in the column. Ingress and install also
-  // stop for the memory test, and port 0 while four commands wait for status.
-  assign port0_hold_next = test_hold_next || config_hold_next;
-
+  // stop for the memory test.
   interface_enable #(.HOLD(1'b1)) u_ing0_enable (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .hold_next (port0_hold_next),
-    .enable    (ingress_enable[0])
+    .hold_next (test_hold_next),
+    .enable    (port0_released)
   );
+
+  // Port 0 also stops while four commands wait for status. The hold is decoded
+  // from the configuration unit's registers after the enable, because it
+  // counts the command taken in the cycle before.
+  assign ingress_enable[0] = port0_released && !config_hold;
 
   interface_enable #(.HOLD(1'b1)) u_ing1_enable (
     .clk       (clk),
@@ -330,6 +333,9 @@ module srp_top (
     .out_dsc_ready (egr0_dsc_ready),
     .out_dsc       (egr0_dsc)
   );
+
+  // A status leaves at port 0's descriptor pins
+  assign status_left = egr0_dsc_valid && egr0_dsc_ready && (egr0_dsc[95:92] == 4'h8);
 
   egress_slice u_egr1_slice (
     .clk           (clk),
@@ -705,7 +711,7 @@ module srp_top (
     .beat_fields      ({ing0_data[95:64], ing0_data[47:24], ing0_data[17:0]}),
     .beat_bytes       (ing0_bytes),
     .beat_conn        (ing0_conn),
-    .accept_hold_next (config_hold_next),
+    .accept_hold      (config_hold),
     .parse_enable     (parse_enable),
     .evt_desc         (evt_desc),
     .evt_hit          (evt_hit),
@@ -720,7 +726,7 @@ module srp_top (
     .status_load      (status_load),
     .status_next      (status_next),
     .status_pending   (status_pending),
-    .status_sent      (status_sent)
+    .status_left      (status_left)
   );
 
   status_merge u_status_merge (
@@ -731,7 +737,6 @@ module srp_top (
     .status_load    (status_load),
     .status_next    (status_next),
     .status_pending (status_pending),
-    .status_sent    (status_sent),
     .part_dsc_valid (part_dsc_valid[0]),
     .part_dsc       (part_dsc[0]),
     .part_dsc_ready (part_dsc_ready[0]),

@@ -9,7 +9,6 @@ module status_merge (
   input  logic        status_load,
   input  logic [91:0] status_next,
   output logic        status_pending,
-  output logic        status_sent,
   input  logic        part_dsc_valid,
   input  logic [95:0] part_dsc,
   output logic        part_dsc_ready,
@@ -68,6 +67,7 @@ module status_merge (
   logic              select_control;
   logic [GROUPS-1:0] select_group;
   logic              partition_stalled;
+  logic              status_sent;
   logic              select_next;
 
   assign partition_stalled = part_dsc_valid && !(egr_dsc_ready && transfer_enable);
