@@ -156,8 +156,13 @@ proc cone_ends {net} {
       if {![$iterm isInputSignal] || [$master isBlock]} {
         continue
       }
+      # A scan input leads to the chain's next flip-flop, which may lie in
+      # the column. Followed, it drew slice registers there (trial T11a:
+      # dsc_skid[37] of egr3 at y = 60 um and data_skid[113] at 257 um).
       if {[$master isSequential]} {
-        lappend registers $inst
+        if {[[$iterm getMTerm] getName] ni {SI SE}} {
+          lappend registers $inst
+        }
         continue
       }
       foreach pin [$inst getITerms] {
@@ -198,7 +203,8 @@ foreach inst [dict keys $slice_set] {
     $inst setLocation [expr {round($x * $dbu)}] [expr {[$core yMin] + $row * $row_height}]
     incr slice_registers
   } elseif {[llength $next_registers]} {
-    lappend feeding [list $inst [lindex $next_registers 0]]
+    set slice_loads [lmap next $next_registers {expr {[dict exists $slice_set $next] ? $next : [continue]}}]
+    lappend feeding [list $inst [lindex [concat $slice_loads $next_registers] 0]]
   } else {
     error "[$inst getName] reaches no top pin and feeds no register"
   }
@@ -311,6 +317,34 @@ dict for {gate places} $fed_registers {
 
 puts "Egress slice registers placed by their pins: $slice_registers"
 puts "Gates moved beside them or their pins: [dict size $slice_gates]"
+
+# Tie cells follow their loads
+# Global placement put each tie beside its load. Left behind when the load
+# moved to the egress pins, a tie drove 230 um of wire to a set pin of
+# egr3's descriptor enable (trial T11c: 499 ps of slew).
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      lassign [$load getLocation] load_x load_y
+      lassign [$inst getLocation] tie_x tie_y
+      if {abs($load_x - $tie_x) + abs($load_y - $tie_y) > 10 * $dbu} {
+        $inst setLocation $load_x $load_y
+        incr moved_ties
+      }
+      break
+    }
+  }
+}
+puts "Tie cells moved beside their loads: $moved_ties"
 
 # ----------------------------------------------------------------------------
 # Repeater sites
