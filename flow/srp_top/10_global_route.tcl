@@ -19,10 +19,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 file delete $::env(BUILD_DIR)/reports/10_congestion.rpt $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
 
-# The negotiation converges slowly on the crossing buses, at 30 to 70 s an
-# iteration, and past 40 iterations the router drops the clock rules and
-# starts again. It is cut off at 30, and what overflow is left goes to the
-# detailed router, which reports any marker it cannot clear.
+# After each round of congestion iterations that leaves overflow, the
+# router drops one clock net's wide rule and starts the round again
+# (GRT-0273), so the route of trials T9h and T10a never ended. The tree is
+# routed at the default width and spacing instead. Iterations are cut off
+# at route_iterations, and what overflow is left goes to the detailed
+# router, which reports any marker it cannot clear.
+set ruled_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled_nets
+  }
+}
+puts "Clock rules taken off $ruled_nets nets"
+
 # Resistance-aware layer assignment puts the long crossing buses on M6 and
 # M7. Without it they stayed on M2 to M4 in the south channel, and SS setup
 # after repair was -310.6 ps against -111.3 ps with it, for 1,305 M6

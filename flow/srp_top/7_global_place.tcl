@@ -117,72 +117,7 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
   repair_tie_fanout $library/$cell/$port
 }
 
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-# Chain i runs from scan_in[i] through a top segment, a lockup latch on that
-# segment's clock, and segment i mod 4 of partition i div 4, to scan_out[i].
-# The top's scan flip-flops are split by x into equal stripes, west to east,
-# so chains 0 to 3 take the stripes nearest u_port0.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set partitions {}
-set flops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "srp_port"} {
-    lappend partitions $inst
-  }
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list $inst \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  }
-}
-set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
-set flops [lsort -real -index 1 $flops]
-set total [llength $flops]
-set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set lengths {}
-
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set low   [expr {$chain * $total / $scan_chains}]
-  set high  [expr {($chain + 1) * $total / $scan_chains - 1}]
-  set order [serpentine_order [lrange $flops $low $high] $scan_column_width]
-  set order [avoid_sync_end $order $sync_first_stage]
-
-  # scan_in[i] now feeds the segment instead of the partition
-  set partition [lindex $partitions [expr {$chain / 4}]]
-  set partition_in [$partition findITerm "scan_in\[[expr {$chain % 4}]\]"]
-  set previous [$partition_in getNet]
-  $partition_in disconnect
-
-  foreach inst $order {
-    set shift_in [$inst findITerm SI]
-    $shift_in disconnect
-    $shift_in connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-      [$inst findITerm QN] connect $previous
-    }
-  }
-
-  # Lockup latch beside the segment's last flip-flop
-  set last [lindex $order end]
-  set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
-  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-  [$latch findITerm D] connect $previous
-  set latch_out [odb::dbNet_create $block scan_lockup_${chain}_q]
-  [$latch findITerm Q] connect $latch_out
-  $partition_in connect $latch_out
-  $latch setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
-  $latch setPlacementStatus PLACED
-
-  lappend lengths [llength $order]
-}
 remove_unloaded_ties
 global_connect
-puts "Top scan segments: [join $lengths { }] flip-flops"
 
 save_stage 7_global_place.odb

@@ -38,7 +38,26 @@ foreach cell [get_cells -filter "ref_name == srp_port"] {
 # a root buffer at their centre, fed from the clk pin by repeaters once both
 # trees are built. They are found by name, because detailed placement moves
 # some of them up to 67 um out of the channel.
-set south_patterns [list $slice_pattern]
+# A lockup latch goes with the segment that it ends. The segments of the
+# eastern chains end in the slices, and their latches on the column's tree
+# drew its leaves across the south channel (trial T11e: column registers
+# 443 to 569 ps at SS, against 309 to 398 ps).
+proc launching_register {latch} {
+  set inst $latch
+  set input [$latch findITerm D]
+  while {1} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $latch
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+  }
+}
+
 set south_net [odb::dbNet_create $block clk_south]
 set south_registers [dict create]
 set south_pins {}
@@ -47,12 +66,13 @@ foreach iterm [$clock_net getITerms] {
   if {![[$inst getMaster] isSequential]} {
     continue
   }
-  foreach pattern $south_patterns {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend south_pins $iterm
-      dict set south_registers [$inst getName] 1
-      break
-    }
+  set launcher $inst
+  if {[string match scan_lockup_* [$inst getName]]} {
+    set launcher [launching_register $inst]
+  }
+  if {[regexp $slice_pattern [$launcher getName]]} {
+    lappend south_pins $iterm
+    dict set south_registers [$inst getName] 1
   }
 }
 if {![llength $south_pins]} {
