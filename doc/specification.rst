@@ -861,7 +861,10 @@ equal too, which keeps each chain within 3% of the longest. With 9,942 scan
 flip-flops a partition and 3,650 in the top with the egress slices (trial
 T9), a chain holds 2,486 + 229 = 2,715 flip-flops at most and loads in 27.2
 us at 100 MHz. Chains are stitched in
-placement order to keep scan wire under 5% of the routed signal wire. The TAP
+placement order to keep scan wire under 5% of the routed signal wire. The
+top's segments are stitched after the egress slice registers have been
+placed by their pins, and each lockup latch is clocked from the branch of
+the segment that it ends. The TAP
 registers on tck and the asynchronous-reset flip-flops of reset_ctrl are not
 scanned.
 
