@@ -155,16 +155,11 @@ proc avoid_sync_end {order sync_pattern} {
   return [concat [lreplace $order $index $index] [list $tail]]
 }
 
-proc connect_chain {chain order} {
+# Shift path through the flip-flops of order from net head, whose last QN
+# net is returned
+proc connect_segment {head order} {
   set block [ord::get_db_block]
-
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
-  }
-
+  set previous $head
   foreach inst $order {
     set shift_in [$inst findITerm SI]
     $shift_in disconnect
@@ -175,6 +170,20 @@ proc connect_chain {chain order} {
       [$inst findITerm QN] connect $previous
     }
   }
+  return $previous
+}
+
+proc connect_chain {chain order} {
+  set block [ord::get_db_block]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+
+  set previous [connect_segment $previous $order]
 
   # The RTL ties each scan_out low. The tie, and any buffer synthesis put
   # after it, would stay behind on a net named after the port and drive it

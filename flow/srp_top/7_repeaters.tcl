@@ -385,19 +385,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # scan_in[i] now feeds the segment instead of the partition
   set partition [lindex $partitions [expr {$chain / 4}]]
   set partition_in [$partition findITerm "scan_in\[[expr {$chain % 4}]\]"]
-  set previous [$partition_in getNet]
+  set head [$partition_in getNet]
   $partition_in disconnect
-
-  foreach inst $order {
-    set shift_in [$inst findITerm SI]
-    $shift_in disconnect
-    $shift_in connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-      [$inst findITerm QN] connect $previous
-    }
-  }
+  set previous [connect_segment $head $order]
 
   # Lockup latch beside the segment's last flip-flop
   set last [lindex $order end]
