@@ -14,6 +14,12 @@ build/srp_top/9_cts.odb``, four threads, in a scratch checkout). Each
 carried the fix that the one before showed. The global route stage was then
 run on T11d's tree, and on T10's tree with the clock rules taken off.
 
+.. image:: img/26_top_t11f.png
+
+The picture is T11f's database after the clock tree: the four partitions,
+the tag banks in the central column and the south pins (standard cells are
+not drawn at this scale).
+
 1. Clock tree
 =============
 
