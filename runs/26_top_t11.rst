@@ -155,3 +155,11 @@ INVx4 that drives 154.5 fF to the crossings' first repeaters (1,497 ps in
 the first repeater). The repeater stage's query walks back from a
 partition pin through buffers only, so this inverter, between the register
 and the planned chains, was left to repair.
+
+The stage then inserted one delay stage at the registers' head and began
+its repair. The repair had not ended after 80 minutes, at the end of the
+session, and the run was stopped there, so T11f has no repaired global
+route, detailed route or sign-off run. The next run needs the clear-bus
+inverter inside its planned chain (the repeater query walks through
+buffers only), so that the repair starts from a few hundred picoseconds
+rather than 1.1 ns.
