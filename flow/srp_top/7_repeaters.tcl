@@ -487,6 +487,7 @@ proc next_site {x0 y0 x1 y1 trunk_y from to} {
 set repeater_master [[ord::get_db] findMaster $repeater_cell]
 set removed 0
 set inserted 0
+set driver_repeaters 0
 set spans {}
 set count 0
 foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $roots]] {
@@ -539,6 +540,15 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     }
   }
 
+  # A top gate that feeds both sides drives one repeater for each, beside
+  # it, and keeps its local loads. Driving both sides' first spans itself,
+  # an INVx4 on the clear bus carried 154.5 fF at global route, where the
+  # router had taken the net 90 um up the column and back around the
+  # crowded south end of the column, and u_port3's clr_conn[1] arrived
+  # 1117 ps late at SS (trial T11f).
+  set gate_driver [expr {![is_bterm $driver] && ![[[$driver getInst] getMaster] isBlock]}]
+  set both_sides [expr {[llength [dict get $loads east]] && [llength [dict get $loads west]]}]
+
   # Repeaters along each side's path to its farthest load
   set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
   foreach side {east west} {
@@ -553,6 +563,19 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     lassign [lindex $side_loads end] far_term x1 y1
     set length [expr {abs($y0 - $trunk_y) + abs($x1 - $x0) + abs($y1 - $trunk_y)}]
     set nodes [list [list $x0 $y0 $net]]
+    if {$gate_driver && $both_sides && $length > $repeater_span} {
+      set repeater [odb::dbInst_create $block $repeater_master crossing_${name}_$inserted]
+      set output [odb::dbNet_create $block crossing_${name}_${inserted}_y]
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      $repeater setLocation [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]
+      $repeater setPlacementStatus PLACED
+      incr inserted
+      incr driver_repeaters
+      # Loads as near the driver as this repeater stay on the driver's net,
+      # since a load takes the first of equally near nodes.
+      lappend nodes [list $x0 $y0 $output]
+    }
     set at 0.0
     while {$length - $at > $repeater_span} {
       set next [next_site $x0 $y0 $x1 $y1 $trunk_y $at $length]
@@ -593,7 +616,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
 global_connect
 puts "Crossing nets buffered: $count"
 puts "Placement buffers removed: $removed"
-puts "Repeaters inserted: $inserted"
+puts "Repeaters inserted: $inserted, of them beside a top gate driving both sides: $driver_repeaters"
 set span_file [open $::env(BUILD_DIR)/reports/7_repeaters.txt w]
 puts $span_file [format "%-10s %s" "Span um" "Net"]
 foreach span [lrange [lsort -real -decreasing -index 0 $spans] 0 49] {
