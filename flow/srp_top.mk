@@ -3,7 +3,11 @@
 # ============================================================================
 TOP_BUILD      ?= build/srp_top
 TOP_PORT_VIEWS ?= $(TOP_BUILD)/port_views
-TOP_THREADS    ?= 8
+# Threads: four for the stages up to global route, as in the runs on
+# record, and ten for detailed routing. top_stage writes the count into each
+# recipe when it is called; a count on make's command line still wins.
+TOP_THREADS       ?= 4
+TOP_ROUTE_THREADS ?= 10
 TOP_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) \
                   $(sort $(wildcard rtl/port/*.sv)) \
                   $(sort $(wildcard rtl/top/*.sv))
@@ -94,7 +98,10 @@ $(eval $(call top_stage,7_repeaters,$(TOP_BUILD)/7_global_place.odb))
 $(eval $(call top_stage,8_detail_place,$(TOP_BUILD)/7_repeaters.odb))
 $(eval $(call top_stage,9_cts,$(TOP_BUILD)/8_detail_place.odb,flow/common/clock_feed.tcl))
 $(eval $(call top_stage,10_global_route,$(TOP_BUILD)/9_cts.odb,flow/common/clock_feed.tcl))
+TOP_PLACE_THREADS := $(TOP_THREADS)
+TOP_THREADS       := $(TOP_ROUTE_THREADS)
 $(eval $(call top_stage,11_detail_route,$(TOP_BUILD)/10_global_route.odb))
+TOP_THREADS       := $(TOP_PLACE_THREADS)
 $(eval $(call top_stage,11_eco,$(TOP_BUILD)/11_detail_route.odb,flow/common/routed.tcl flow/common/vt_swap_apply.tcl))
 $(eval $(call top_stage,12_final,$(TOP_BUILD)/11_eco.odb,flow/common/routed.tcl))
 

@@ -105,7 +105,14 @@ set early_side [expr {$gap > 0 ? "partitions" : "registers"}]
 puts [format "Top %+.1f ps from the partitions after global route, %d stages of %.1f ps for the %s" \
   $gap $route_stages $stage_delay $early_side]
 
-global_route -start_incremental
+# Every parasitics update during the repair reroutes the changed nets.
+# global_route -start_incremental without flags sets 50 congestion
+# iterations and forbids congestion, so with overflow left each update
+# rerouted until it gave up: trials T12a and T12b spent more than 14
+# minutes in the update after one clock delay buffer, and T11f's repair did
+# not end in 80. The updates keep the congestion and run no congestion
+# iterations; the incremental route's end runs them.
+global_route -start_incremental -allow_congestion -resistance_aware -congestion_iterations 0
 # insert_buffer legalises each delay stage with the detailed placer, which
 # faults unless it has been set up in this session.
 detailed_placement
@@ -122,12 +129,21 @@ for {set stage 0} {$stage < $route_stages} {incr stage} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Each step's start time goes to the log: the repair of trial T11f ran for
+# more than 80 minutes without a line to say in which step.
+proc step_note {step} {
+  puts "[clock format [clock seconds] -format %H:%M:%S -gmt 1] $step"
+  flush stdout
+}
+step_note "repair_design"
 free_test_inputs
 repair_design
 hold_test_inputs
+step_note "repair_timing -setup"
 # Gate cloning and load splitting are left out, as in the partition: the
 # repair after global route took run T6 from -44.5 to -111.3 ps with them.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap,buffer
+step_note "repair_timing -hold"
 free_test_inputs
 # The buffer cap ends hold repair with an error. The stage goes on with
 # the buffers inserted so far, and the misses left stand in the reports.
@@ -139,11 +155,13 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
 repair_input_hold $hold_margin
 hold_test_inputs
+step_note "detailed_placement and incremental global route"
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_iterations $route_iterations \
   -congestion_report_file $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
 report_overflow $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
+step_note "repair done"
 
 save_stage 10_global_route.odb
 
