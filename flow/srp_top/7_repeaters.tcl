@@ -488,6 +488,7 @@ set repeater_master [[ord::get_db] findMaster $repeater_cell]
 set removed 0
 set inserted 0
 set driver_repeaters 0
+set unloaded 0
 set spans {}
 set count 0
 foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $roots]] {
@@ -611,12 +612,27 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
         $term connect [lindex $best 2]
       }
     }
+
+    # Where the path turns back towards its driver, a load can lie nearer
+    # an earlier repeater than the last, which then drove nothing (trial
+    # T12a: crossing_lkp_req_ready__3___532_y). Repeaters left without a
+    # load are removed from the end of the chain.
+    for {set k [expr {[llength $nodes] - 1}]} {$k > 0} {incr k -1} {
+      set output [lindex $nodes $k 2]
+      if {$output eq $net || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+        break
+      }
+      odb::dbInst_destroy [[$output getFirstOutput] getInst]
+      odb::dbNet_destroy $output
+      incr unloaded
+    }
   }
 }
 global_connect
 puts "Crossing nets buffered: $count"
 puts "Placement buffers removed: $removed"
 puts "Repeaters inserted: $inserted, of them beside a top gate driving both sides: $driver_repeaters"
+puts "Repeaters removed again for want of a load: $unloaded"
 set span_file [open $::env(BUILD_DIR)/reports/7_repeaters.txt w]
 puts $span_file [format "%-10s %s" "Span um" "Net"]
 foreach span [lrange [lsort -real -decreasing -index 0 $spans] 0 49] {

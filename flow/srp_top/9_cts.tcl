@@ -43,7 +43,6 @@ foreach cell [get_cells -filter "ref_name == srp_port"] {
 # drew its leaves across the south channel (trial T11e: column registers
 # 443 to 569 ps at SS, against 309 to 398 ps).
 proc launching_register {latch} {
-  set inst $latch
   set input [$latch findITerm D]
   while {1} {
     set driver [[$input getNet] getFirstOutput]
@@ -266,17 +265,25 @@ proc trim_leaves {arrivals first_level prefix} {
   }
 }
 
+# The top's register arrivals at SS, split into the south channel's and
+# the column's: {south column}, each a dict of pin and time
+proc side_arrivals {} {
+  global south_registers
+  set south [dict create]
+  set column [dict create]
+  dict for {pin time} [register_clock_arrivals ss] {
+    if {[dict exists $south_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      dict set south $pin $time
+    } else {
+      dict set column $pin $time
+    }
+  }
+  return [list $south $column]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set column_arrivals [dict create]
-set south_arrivals [dict create]
-dict for {pin time} [register_clock_arrivals ss] {
-  if {[dict exists $south_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
-    dict set south_arrivals $pin $time
-  } else {
-    dict set column_arrivals $pin $time
-  }
-}
+lassign [side_arrivals] south_arrivals column_arrivals
 set south_tree_root [lindex [$south_net getITerms] 0]
 foreach {arrivals tree_root prefix} [list $column_arrivals $register_root clk_column \
                                          $south_arrivals $south_tree_root clk_south] {
@@ -291,16 +298,9 @@ estimate_parasitics -placement
 # The south channel's registers are brought level with the column first,
 # then both with the partitions.
 proc south_gap {} {
-  global south_registers
-  set south {}
-  set column {}
-  dict for {pin time} [register_clock_arrivals ss] {
-    if {[dict exists $south_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
-      lappend south $time
-    } else {
-      lappend column $time
-    }
-  }
+  lassign [side_arrivals] south_arrivals column_arrivals
+  set south [dict values $south_arrivals]
+  set column [dict values $column_arrivals]
   return [expr {([tcl::mathfunc::min {*}$south] + [tcl::mathfunc::max {*}$south]
                  - [tcl::mathfunc::min {*}$column] - [tcl::mathfunc::max {*}$column]) / 2.0}]
 }

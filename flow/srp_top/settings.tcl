@@ -132,7 +132,11 @@ set hold_margin        15
 # between the west and east halves cross. With the platform's 25% derate
 # on every layer, global route overflowed by about 30,000 on M2, M4 and M6
 # after three iterations. Derating M2 to M5 by 15% and M6 and M7 not at
-# all left 708 after 30 iterations.
-set lower_adjustment   0.15
+# all left 708 after 30 iterations. On the slices' tree of trial T12, the
+# same left 104 (95 of them on M6 beside the column), and with no derating
+# at all 5 (a 30-iteration trial on T12's tree, in 17 minutes against 24);
+# the misses before repair fell from -275.4 ps, -18.9 ns to -223.2 ps,
+# -3.5 ns at SS.
+set lower_adjustment   0.0
 set upper_adjustment   0.0
 set route_iterations   30
