@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M5 $lower_adjustme
 set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $upper_adjustment
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-file delete $::env(BUILD_DIR)/reports/10_congestion.rpt $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
+file delete {*}[glob -nocomplain $::env(BUILD_DIR)/reports/10_congestion*.rpt]
 
 # After each round of congestion iterations that leaves overflow, the
 # router drops one clock net's wide rule and starts the round again
@@ -135,32 +135,50 @@ proc step_note {step} {
   puts "[clock format [clock seconds] -format %H:%M:%S -gmt 1] $step"
   flush stdout
 }
-step_note "repair_design"
-free_test_inputs
-repair_design
-hold_test_inputs
-step_note "repair_timing -setup"
-# Gate cloning and load splitting are left out, as in the partition: the
-# repair after global route took run T6 from -44.5 to -111.3 ps with them.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap,buffer
-step_note "repair_timing -hold"
-free_test_inputs
-# The buffer cap ends hold repair with an error. The stage goes on with
-# the buffers inserted so far, and the misses left stand in the reports.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
+
+# One round: electrical, setup and hold repair on the incremental route,
+# then the route's end, which runs the congestion iterations.
+proc repair_round {round} {
+  global setup_margin hold_margin route_iterations
+  step_note "round $round: repair_design"
+  free_test_inputs
+  repair_design
+  hold_test_inputs
+  step_note "round $round: repair_timing -setup"
+  # Gate cloning and load splitting are left out, as in the partition: the
+  # repair after global route took run T6 from -44.5 to -111.3 ps with them.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap,buffer
+  step_note "round $round: repair_timing -hold"
+  free_test_inputs
+  # The buffer cap ends hold repair with an error. The stage goes on with
+  # the buffers inserted so far, and the misses left stand in the reports.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "Hold repair stopped at the buffer cap: $message"
   }
-  puts "Hold repair stopped at the buffer cap: $message"
+  repair_input_hold $hold_margin
+  hold_test_inputs
+  step_note "round $round: detailed_placement and incremental global route"
+  detailed_placement
+  global_connect
+  global_route -end_incremental -allow_congestion -resistance_aware -congestion_iterations $route_iterations \
+    -congestion_report_file $::env(BUILD_DIR)/reports/10_congestion_repair_$round.rpt
+  report_overflow $::env(BUILD_DIR)/reports/10_congestion_repair_$round.rpt
 }
-repair_input_hold $hold_margin
-hold_test_inputs
-step_note "detailed_placement and incremental global route"
-detailed_placement
-global_connect
-global_route -end_incremental -allow_congestion -resistance_aware -congestion_iterations $route_iterations \
-  -congestion_report_file $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
-report_overflow $::env(BUILD_DIR)/reports/10_congestion_repair.rpt
+
+repair_round 1
+
+# The route's end clears the overflow left by the first route by taking
+# nets around it, and those nets are then slower than the repair saw:
+# in trial T12d the round took SS setup to -29.4 ps and the route's end
+# left -248.8 ps on egr0_dsc[89] and 898 ps of slew on a crossing. A second
+# round repairs them on the cleared route.
+estimate_parasitics -global_routing
+report_corner_timing $::env(BUILD_DIR)/reports/10_global_route_timing_round_1.rpt
+global_route -start_incremental -allow_congestion -resistance_aware -congestion_iterations 0
+repair_round 2
 step_note "repair done"
 
 save_stage 10_global_route.odb
