@@ -172,3 +172,63 @@ of slew at ``crossing_part_dsc__101___894/A``, after the repair. The next
 misses are -51.6 ps (``ing3_data[40]`` into u_port3) and about -20 ps at
 the egress ready inputs. The stage now runs a second repair round on the
 cleared route (trial T12e).
+
+5. T12e (commit c6e14e7)
+========================
+
+T12e is T12d's stage with the second repair round, run on T12d's clock
+tree database::
+
+  01:56:54 round 1: repair_design
+  02:02:08 round 1: repair_timing -setup
+  02:02:52 round 1: repair_timing -hold
+  02:05:51 round 1: detailed_placement and incremental global route
+  Global route overflow: 0 in 0 gcells (10_congestion_repair_1.rpt)
+  02:06:51 round 2: repair_design      (50 slews, 63 buffers on 50 nets)
+  02:08:46 round 2: repair_timing -setup   (-19.1 ps left on u_port3/ing_valid)
+  02:09:44 round 2: repair_timing -hold
+  02:10:30 round 2: detailed_placement and incremental global route
+  Global route overflow: 0 in 0 gcells (10_congestion_repair_2.rpt)
+  02:11:12 repair done
+
+========================== =============== =============== ============
+T12e, SS unless named      After round 1   After round 2   Limit
+========================== =============== =============== ============
+Setup WNS                  -248.8 ps       -23.7 ps        0 ps
+Setup TNS                  -2,166 ps       -50.5 ps
+FF setup WNS               +153.9 ps       +178.7 ps       0 ps
+Hold WNS (SS, FF)          +14.6, +10.4 ps +18.4, +14.1 ps 0 ps
+Register spread (SS, FF)   91.5, 69.5 ps   91.5, 69.5 ps   100 ps
+Pins over the slew limit   n/a             36 (898 ps)     0
+Overflow                   0               0               0
+========================== =============== =============== ============
+
+The paths left are u_port3's ingress inputs (``ing3_data[40]`` -23.7 ps,
+``ing3_valid`` -19.1 ps: the partition's input budget of 675 ps against
+the about 714 ps that the crossing from ingress 3's pins west of the
+column needs, as in T11e) and ``egr3_ready`` into its slice (-4.7 ps).
+The 36 pins over the slew limit lie on crossing repeaters, the worst
+``crossing_part_dsc__101___894/A`` (898 ps); the repair rounds did not
+take them below the limit, and they were not looked into further.
+
+.. image:: img/28_top_t12e.png
+
+The picture is T12e's database after the stage, the south end of the
+column (x = 225 to 345 um, y = 0 to 70 um): the config unit's cells in the
+column from about y = 40 um up, and the egress slices of ports 0 and 1
+filling the south channel's rows east of x = 280 um in diagonal bands (the
+repeater stage spreads the registers over the rows in turn).
+
+6. Detailed route
+=================
+
+T12d's detailed route (ten threads) was stopped after three passes, in
+favour of T12e's: its violations fell slowly, from 44,138 after the first
+pass to 33,738 and 32,743 (34 minutes, peak 20.8 GB)::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 100% with 44138 violations.
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 100% with 33738 violations.
+  [INFO DRT-0195] Start 2nd optimization iteration.
+      Completing 100% with 32743 violations.
