@@ -174,7 +174,8 @@ repair_round 1
 # nets around it, and those nets are then slower than the repair saw:
 # in trial T12d the round took SS setup to -29.4 ps and the route's end
 # left -248.8 ps on egr0_dsc[89] and 898 ps of slew on a crossing. A second
-# round repairs them on the cleared route.
+# round repairs on the cleared route: in trial T12e it took setup to
+# -23.7 ps, while that slew and 35 more over the limit stayed.
 estimate_parasitics -global_routing
 report_corner_timing $::env(BUILD_DIR)/reports/10_global_route_timing_round_1.rpt
 global_route -start_incremental -allow_congestion -resistance_aware -congestion_iterations 0
