@@ -209,7 +209,20 @@ the about 714 ps that the crossing from ingress 3's pins west of the
 column needs, as in T11e) and ``egr3_ready`` into its slice (-4.7 ps).
 The 36 pins over the slew limit lie on crossing repeaters, the worst
 ``crossing_part_dsc__101___894/A`` (898 ps); the repair rounds did not
-take them below the limit, and they were not looked into further.
+take them below the limit. A query of T12e's database found two of the
+three worst driven straight from a partition pin over a whole planned
+span and more::
+
+  == crossing_part_dsc__101___894 net part_dsc\[101\]
+    u_port1 egr_dsc[5] srp_port out=1 204.828 15.27
+    crossing_part_dsc__101___894 A BUFx12f_ASAP7_75t_R out=0 318.204 8.235
+  == crossing_part_dsc__190___992 net part_dsc\[190\]
+    u_port1 egr_dsc[94] srp_port out=1 222.108 15.27
+
+The repeater plan lets a partition pin drive a first span of up to 120 um,
+as if it were a repeater, and both repair rounds left these nets as they
+were (why was not looked into). The next step is a repeater beside each partition
+output pin whose first span is long, as for the top's own gates.
 
 .. image:: img/28_top_t12e.png
 
