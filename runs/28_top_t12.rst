@@ -245,3 +245,39 @@ pass to 33,738 and 32,743 (34 minutes, peak 20.8 GB)::
       Completing 100% with 33738 violations.
   [INFO DRT-0195] Start 2nd optimization iteration.
       Completing 100% with 32743 violations.
+
+T12e's detailed route (ten threads, on T12e's global route) went the same
+way, and was stopped after three passes (39 minutes, peak 21.3 GB):
+51,816, 35,125 and 33,890 violations. After the third pass they lay on
+M2 to M5 above all::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    969      0   1012      0    202      0     94      0
+  EOL                  0   1003      0    629      0    891      0    264      0    146      0     18
+  Metal Spacing        1    795      0    694      0    642      0    224      0    196      0     19
+  Short                0   4434    257   1420     57   4033     69    422     19    828     13     26
+  eolKeepOut           0   3864      0   2164      0   5860      0   1452      0    801      0     57
+
+Shorts and end-of-line keep-outs on the horizontal layers M2 and M4 lead.
+The global route of T12d and T12e, with no derating of M2 to M5, packed
+those layers to their full capacity, and the detailed router finds no room
+there; run T6, routed with a derating of 0.15, routed clean. The derating
+of 0 is therefore not a setting to keep: with the repair now fast at any
+overflow (T12c took 37 minutes with 104 overflows and ended with none),
+the next run goes back to 0.15 with the two repair rounds, and adds a
+repeater beside each partition output pin with a long first span
+(section 5).
+
+7. Open
+=======
+
+* No detailed route of the top has finished; the next runs are those of
+  section 6.
+* The command count and status merge (the config unit in the column, the
+  merge and the decode of ``status_left`` beside egr0's descriptor pins)
+  and egr0's descriptor output registers, which also drive the slice's
+  ``data_blocked`` compare 47 um away, were the worst paths of T12c and
+  T12d before the second repair round; T12e repaired them at global route,
+  so whether they hold after detailed routing is not known.
+* u_port3's ingress inputs need about 714 ps against the partition's 675
+  ps budget (T12e: -23.7 ps at global route).

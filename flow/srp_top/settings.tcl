@@ -134,9 +134,12 @@ set hold_margin        15
 # after three iterations. Derating M2 to M5 by 15% and M6 and M7 not at
 # all left 708 after 30 iterations. On the slices' tree of trial T12, the
 # same left 104 (95 of them on M6 beside the column), and with no derating
-# at all 5 (a 30-iteration trial on T12's tree, in 17 minutes against 24);
-# the misses before repair fell from -275.4 ps, -18.9 ns to -223.2 ps,
-# -3.5 ns at SS.
-set lower_adjustment   0.0
+# at all 5; the misses before repair fell from -275.4 ps, -18.9 ns to
+# -223.2 ps, -3.5 ns at SS. But with no derating, M2 and M4 were packed
+# full, and detailed routing stalled at about 33,000 violations (shorts
+# and end-of-line keep-outs on M2 to M5) after three passes in trials
+# T12d and T12e, where run T6 routed clean at 0.15. The repair at global
+# route now ends at any overflow (T12c: 104 to none in 37 minutes).
+set lower_adjustment   0.15
 set upper_adjustment   0.0
 set route_iterations   30
