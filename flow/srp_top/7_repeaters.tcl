@@ -485,6 +485,18 @@ proc next_site {x0 y0 x1 y1 trunk_y from to} {
 }
 
 set repeater_master [[ord::get_db] findMaster $repeater_cell]
+
+# A repeater named name at (x, y) um, driven by net: returns its output net
+proc place_repeater {net x y name} {
+  global block dbu repeater_master
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set output [odb::dbNet_create $block ${name}_y]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $repeater setPlacementStatus PLACED
+  return $output
+}
 set removed 0
 set inserted 0
 set driver_repeaters 0
@@ -565,12 +577,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     set length [expr {abs($y0 - $trunk_y) + abs($x1 - $x0) + abs($y1 - $trunk_y)}]
     set nodes [list [list $x0 $y0 $net]]
     if {$gate_driver && $both_sides && $length > $repeater_span} {
-      set repeater [odb::dbInst_create $block $repeater_master crossing_${name}_$inserted]
-      set output [odb::dbNet_create $block crossing_${name}_${inserted}_y]
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm Y] connect $output
-      $repeater setLocation [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]
-      $repeater setPlacementStatus PLACED
+      set output [place_repeater $net $x0 $y0 crossing_${name}_$inserted]
       incr inserted
       incr driver_repeaters
       # Loads as near the driver as this repeater stay on the driver's net,
@@ -586,12 +593,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
       lappend spans [list [expr {$next - $at}] [$net getName]]
       set at $next
       lassign [path_point $x0 $y0 $x1 $y1 $trunk_y $at] x y
-      set repeater [odb::dbInst_create $block $repeater_master crossing_${name}_$inserted]
-      set output [odb::dbNet_create $block crossing_${name}_${inserted}_y]
-      [$repeater findITerm A] connect [lindex $nodes end 2]
-      [$repeater findITerm Y] connect $output
-      $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $repeater setPlacementStatus PLACED
+      set output [place_repeater [lindex $nodes end 2] $x $y crossing_${name}_$inserted]
       incr inserted
       lappend nodes [list $x $y $output]
     }
