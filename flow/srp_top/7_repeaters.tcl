@@ -621,7 +621,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     # load are removed from the end of the chain.
     for {set k [expr {[llength $nodes] - 1}]} {$k > 0} {incr k -1} {
       set output [lindex $nodes $k 2]
-      if {$output eq $net || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+      if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
         break
       }
       odb::dbInst_destroy [[$output getFirstOutput] getInst]
