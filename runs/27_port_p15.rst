@@ -60,6 +60,11 @@ cells at synthesis, 36.91 mW in the functional case and 28.66 mW in the
 memory-test case). The runs took 41 and 34 minutes at four jobs, side by
 side with the top's trials. They were not made with ``--record``.
 
+.. image:: img/24_port_p14.png
+
+The picture is P14's, since P15's final DEF is the same file byte for
+byte; no picture was made from P15's database.
+
 3. Use
 ======
 
