@@ -15,12 +15,20 @@ SIGNOFF_RUNS  := srp_port srp_port_mbist srp_top srp_top_mbist
 # Every configuration runs, whatever the verdict of the one before, and the
 # exit status of each is kept (the shell runs with -e, so each status is
 # taken in an if), and signoff-verdict fails if any run or own check failed.
+# Each configuration waits only for its own level, so that under make -j
+# the partition's runs go on beside the top's flow.
 .PHONY: signoff signoff-runs signoff-verdict
-signoff: handoff
-	$(MAKE) --no-print-directory -k signoff-runs own-checks || true
+signoff:
+	$(MAKE) --no-print-directory -k signoff-runs handoff || true
+	$(MAKE) --no-print-directory -k own-checks || true
 	$(MAKE) --no-print-directory signoff-verdict
 
 signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).status)
+
+$(SIGNOFF_OUT)/srp_port.status $(SIGNOFF_OUT)/srp_port_mbist.status: \
+  $(PORT_BUILD)/1_synth.v $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.gds
+$(SIGNOFF_OUT)/srp_top.status $(SIGNOFF_OUT)/srp_top_mbist.status: \
+  $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 $(SIGNOFF_OUT)/%.status: FORCE
 	@mkdir -p $(@D)
