@@ -37,7 +37,10 @@ PORT_MODES := func shift capture mbist
 # passed on make's command line.
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Goals named together, such as do-yosys-canonicalize do-yosys, must run in
+# order, so each call of the flow's make runs one job at a time, whatever -j
+# this make has.
+PORT_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/srp_port/config.mk \
   WORK_HOME=$(PORT_BUILD)/orfs \
   NUM_CORES=$(NUM_CORES) \
