@@ -3,15 +3,16 @@
    29_top_t13.rst : srp_top, repeaters beside the partition output pins
    ===========================================================================
 
-###################################################
-T13: repeaters beside the partition output pins
-###################################################
+#########################################################
+T13, T14: repeaters beside the partition output pins
+#########################################################
 
 Trial T13 took the top from synthesis to the global route stage's first
 repair round on the views of the partition's final database (run P15), with
 ``make build/srp_top/10_global_route.odb`` at the default four threads in a
 scratch checkout of b12a156 with one change to the repeater stage. It was
-stopped in the first round's hold repair, and the change was not kept.
+stopped in the first round's hold repair. Trial T14 repeated it with the
+rule narrowed, through the whole stage. Neither change was kept.
 
 1. Change
 =========
@@ -69,15 +70,48 @@ likely cause, but it is not confirmed: a second route of the same tree,
 read back from its guides outside the stage, did not reproduce the stage's
 clock figures and was not pursued.
 
-3. What follows
+3. T14: west of the slices only
+===============================
+
+Trial T14 kept the rule to partition outputs that do not lie on the south
+edge east of the die's middle, so that no repeater stood in the slices'
+rows (531 repeaters, of 1,183 buffered crossings). It ran the whole global
+route stage with its two repair rounds. The global route of release run
+REL1, which has no pin repeaters, is the reference:
+
+=========================== =============== ===============
+Global route stage          Release run     T14
+=========================== =============== ===============
+First route overflow        129             85
+Before repair, SS setup     -288.7 ps       -319.5 ps
+Before repair, spread       102.5, 87.3 ps  100.4, 75.4 ps
+After round 1, SS setup     -159.5 ps       -167.5 ps
+Final SS setup WNS          -232.3 ps       -237.4 ps
+Final SS setup TNS          -805 ps         -20,999 ps
+Final hold (SS, FF)         +17.2, +14.0 ps +22.2, +14.0 ps
+Final register spread       99.7, 70.8 ps   158.8, 124.4 ps
+Pins over the slew limit    73              65
+=========================== =============== ===============
+
+The register spread held until the second round's incremental route and
+then grew to 158.8 ps, and the slews moved rather than went away: the
+input of the first chain repeater of ``part_dsc[101]``, which now has a
+repeater at its partition pin, still sees 593 ps::
+
+  crossing_lkp_req_valid__3___646/A     320.00  723.16 -403.16 (VIOLATED)
+  crossing_part_dsc__101___943/A        320.00  593.23 -273.23 (VIOLATED)
+
+So the long slews come from the routed length of the span (detours at a
+derating of 0.15), not from the partition's drive. T14 was not taken
+further.
+
+4. What follows
 ===============
 
-The change is not kept. The release run goes on with the settings of
-b12a156 (derating 0.15, two repair rounds), which no trial had yet taken
-through detailed routing. A repeater beside a partition output must not
-land in the slices' rows: the next attempt places it beside the pin in the
-channel that the crossing leaves by, or keeps the rule to outputs west of
-the slices.
+Neither form of the change is kept. A repeater beside a partition output
+does not shorten a detoured span, so the slews need the spans' routes
+themselves: a shorter planned span where the south channel is crowded, or
+a routed repair of the few nets left over.
 
 .. image:: img/29_top_t13.png
 
