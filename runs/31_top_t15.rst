@@ -8,7 +8,7 @@ T15: gates after egress inputs left with their register
 #########################################################
 
 Trial T15 took the top from the repeater stage through the global route
-stage's first repair round in a scratch checkout of 023d7d6, at the
+stage and its two repair rounds in a scratch checkout of 023d7d6, at the
 default four threads, with one change to the repeater stage.
 
 1. Change
@@ -39,12 +39,18 @@ Before repair, setup WNS    -288.7 ps       -353.5 ps
 Before repair, setup TNS    -12,169 ps      -37,462 ps
 After round 1, setup WNS    -159.5 ps       -251.2 ps
 After round 1, FF setup     +38.7 ps        -43.1 ps
-egr0_dsc_ready to the count -232.3 ps (end) -227.3 ps (round 1)
+Final setup WNS             -232.3 ps       -167.1 ps
+Final setup TNS             -805 ps         -1,507 ps
+Final FF setup              -35.5 ps        +35.6 ps
+Final hold (SS, FF)         +17.2, +14.0 ps +22.2, +13.2 ps
+Final register spread       99.7, 70.8 ps   100.9, 76.8 ps
+Pins over the slew limit    73              56
+egr0_dsc_ready to the count -232.3 ps       -165.4 ps
 =========================== =============== ===============
 
-The path did not move. Global placement had put the 14 gates beside the
-pins as well, since the rest of their fan-in is there, and the last gate
-now drives 72.7 fF to the register::
+The path kept its shape. Global placement had put the 14 gates beside the
+pins as well, since the rest of their fan-in is there, and after the first
+round the last gate drove 72.7 fF to the register::
 
      1   72.7   42.2   39.2 1277.1 v _25133_/Y (AND2x6_ASAP7_75t_L)
      1   16.8   45.4  336.5 1613.6 v wire9835/Y (BUFx12f_ASAP7_75t_L)
@@ -57,4 +63,8 @@ path crosses that distance in the same cycle. The change is not kept. What
 remains is a placement of the count's register and its next state together
 on one side, with the crossing taken on the other path, or a register
 stage on the decrement, which changes the command limit's timing and needs
-the interface specification and its test first. Neither was tried.
+the interface specification and its test first. Neither was tried. T15
+ended 65 ps better than REL1 at the worst path but with twice its TNS.
+Between REL1 and T14, whose changes touched other nets, TNS differed by 20
+ns, so figures of this size move from one route to the next, and with the
+same worst paths T15's are not taken as a gain of the change.
