@@ -94,8 +94,9 @@ The worst paths after the stage::
 On the worst, the next state of the command count stands beside egr0's
 pins, where the repeater stage puts every gate after an egress input, and
 drives 44.8, 49.9 and 21.0 fF of wire back to its register in the column
-(204.9 and 139.8 ps in two stages). Trial T15 keeps such gates with their
-register (``runs/31_top_t15.rst``). 73 pins were over the slew limit, 10
+(204.9 and 139.8 ps in two stages). Trial T15 left such gates where
+global placement put them, which was beside the pins as well, and the path
+kept its shape (``runs/31_top_t15.rst``). 73 pins were over the slew limit, 10
 of them the first repeaters of ``part_dsc`` crossings and 10 of
 ``lkp_rsp_entry`` crossings (worst 653.6 ps).
 
@@ -111,9 +112,11 @@ Pass       REL1        T12d
 3          17,469      stopped
 4          15,928
 5          14,851
+6          14,486
+7          14,299
 ========== =========== ===========
 
-After pass 3 each pass took about ten minutes and removed 7 to 9% of the
+After pass 3 each pass took about ten minutes and removed 1 to 9% of the
 violations, mostly shorts and end-of-line keep-outs on M2 to M4, so the
 route was not going to end within the session.
 

@@ -102,7 +102,7 @@ T15   srp_top, global route         -167.1   -1,507     +13.2      101, 0    not
 REL1  srp_port, GDS from a clean    +5.2     0          +7.8       0         0         74261 n/a          30_release_rel1.rst
       checkout (sign-off: +1.0,
       +3.8 ps)
-REL1  srp_top, detailed route       -232.3   -805       +14.0      129, 0    14,851    18704 n/a          30_release_rel1.rst
+REL1  srp_top, detailed route       -232.3   -805       +14.0      129, 0    14,299    18704 n/a          30_release_rel1.rst
       (stopped at the session's
       end)
 ===== ============================= ======== ========== ========== ========= ========= ===== ============ =============================
