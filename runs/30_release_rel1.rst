@@ -10,7 +10,7 @@ REL1: release run from a clean checkout
 Release run REL1 is ``make -j3 NUM_CORES=10 PORT_ROUTE_CORES=10 signoff``
 in a fresh clone of main with an empty build folder. It rebuilt and signed
 off the partition, and took the top through its global route stage into
-detailed routing, where the session ended before the route finished. No
+detailed routing, which was stopped unfinished at the session's end. No
 top sign-off run, top hand-off view or own check was made, so REL1 is not a
 release and v1.0 is not tagged.
 
@@ -123,7 +123,9 @@ route was not going to end within the session.
 4. Not run
 ==========
 
-The session ended during the top's detailed route, so the top's ECO, final
+The top's detailed route was stopped after its eighth pass (08:46 UTC),
+to leave the session's last hour to the CI rehearsal and the records, so
+the top's ECO, final
 stage, GDS, hand-off views and both sign-off runs, the own checks and
 ``signoff run --release`` were not run. The partition's own floorplan and
 scan check passed on the same final database in the main build folder
