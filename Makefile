@@ -40,7 +40,9 @@ PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Goals named together, such as do-yosys-canonicalize do-yosys, must run in
 # order, so each call of the flow's make runs one job at a time, whatever -j
 # this make has.
-PORT_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+ORFS_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
+
+PORT_ORFS = $(ORFS_MAKE) \
   DESIGN_CONFIG=flow/srp_port/config.mk \
   WORK_HOME=$(PORT_BUILD)/orfs \
   NUM_CORES=$(NUM_CORES) \

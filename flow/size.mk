@@ -3,7 +3,7 @@
 # ============================================================================
 SIZE_BUILD := build/size
 
-SIZE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+SIZE_ORFS = $(ORFS_MAKE) \
   DESIGN_CONFIG=flow/srp_port/config.mk \
   WORK_HOME=$(SIZE_BUILD)/orfs \
   NUM_CORES=$(NUM_CORES) \

@@ -17,7 +17,7 @@ TOP_VT         ?= RVT LVT
 # the wire to the partitions' scan inputs, where a buffer serves as well.
 TOP_DONT_USE := $(PORT_DONT_USE) DLLx2_ASAP7* DLLx3_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(ORFS_MAKE) \
   DESIGN_CONFIG=flow/srp_top/config.mk \
   WORK_HOME=$(TOP_BUILD)/orfs \
   NUM_CORES=$(TOP_THREADS) \
