@@ -68,3 +68,9 @@ ended 65 ps better than REL1 at the worst path but with twice its TNS.
 Between REL1 and T14, whose changes touched other nets, TNS differed by 20
 ns, so figures of this size move from one route to the next, and with the
 same worst paths T15's are not taken as a gain of the change.
+
+.. image:: img/31_top_t15.png
+
+The picture shows T15's global route database from x = 180 to 360 um and
+y = 0 to 60 um: u_port1 (left), the column and u_port2 (right), with the
+south channel and the slices at the bottom.
