@@ -26,8 +26,10 @@ set east_pair_west  [expr {[[[$block findInst u_port2] getBBox] xMin]}]
 set partition_north [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
 
 # Horizontal legs run along the middle of the south channel, or of the north
-# channel for the scan pins on the partitions' north edges. Vertical legs run
-# in the column or in the channel that holds their end.
+# channel for the scan pins on the partitions' north edges. East of the
+# column they run on M6 over the partitions' south rows instead, spread over
+# a band, one level per net in turn. Vertical legs run in the column or in
+# the channel that holds their end.
 set south_trunk [expr {([$core yMin] + $partition_south) / 2.0 / $dbu}]
 set north_trunk [expr {([$core yMax] + $partition_north) / 2.0 / $dbu}]
 set die_middle  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
@@ -133,9 +135,10 @@ puts "Crossing nets found: [dict size $roots]"
 # ----------------------------------------------------------------------------
 # A slice register whose outputs reach top pins goes to the middle of those
 # pins, and one that feeds only other registers goes beside the first of
-# them. The registers are spread over the south channel's rows, and the
-# gates in front of them go with them. The status merge ahead of port 0's
-# descriptor slice stays where global placement put it.
+# them. A handshake count goes to the middle of the egress pins that its
+# next state reads. The registers are spread over the south channel's rows,
+# and the gates in front of them go with them. The status merge ahead of
+# port 0's descriptor slice stays where global placement put it.
 
 # Top pins and registers reached from a net through logic: {bterms insts}
 proc cone_ends {net} {
@@ -190,8 +193,30 @@ set feeding {}
 foreach inst [dict keys $slice_set] {
   set pins {}
   set next_registers {}
+  set counter [regexp $count_pattern [$inst getName]]
+  if {$counter} {
+    set data_net [[$inst findITerm D] getNet]
+    set nets [list $data_net]
+    foreach gate [logic_cone [list $data_net] backward] {
+      foreach pin [$gate getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^egr[0-9]_} [$bterm getName]]} {
+          lappend pins $bterm
+        }
+      }
+    }
+    if {![llength $pins]} {
+      error "[$inst getName] counts no egress pin"
+    }
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {!$counter && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       lassign [cone_ends [$iterm getNet]] more_pins more_registers
       lappend pins {*}$more_pins
       lappend next_registers {*}[lsearch -all -inline -not -exact $more_registers $inst]
@@ -298,7 +323,7 @@ while {$pruned} {
 # (trial T9d: ready at 895 ps at the partition pin).
 foreach register [dict keys $slice_set] {
   set output [$register findITerm QN]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [regexp $count_pattern [$register getName]]} {
     continue
   }
   foreach gate [logic_cone [list [$output getNet]] forward] {
@@ -432,6 +457,10 @@ set sites [list \
   [list [expr {$p1_east + $halo}] $core_south [expr {$p2_west - $halo}] $core_north] \
   [list [expr {$p2_east + $halo}] $core_south [expr {$p3_west - $halo}] $core_north]]
 
+set column_west [expr {$p1_east + $halo}]
+set column_east $p2_west
+set band_floor  [expr {$south_edge + $halo}]
+
 proc on_site {x y} {
   global sites
   foreach site $sites {
@@ -446,38 +475,65 @@ proc on_site {x y} {
 # ----------------------------------------------------------------------------
 # Repeater plan
 # ----------------------------------------------------------------------------
-# A path runs from its driver straight to the trunk line in the south
-# channel, along it, and straight to its load. A repeater goes at the
-# farthest site on the path within repeater_span of the one before, and each
-# load takes the repeater nearest to it. Trunks spread over 60 um above the
-# partitions' south edge, with repeaters in the plain channels and the
-# column, gave 760,000 um of wire and 989 global route overflows (trial T7b).
-# Trunks in the south channel gave 666,000 um and 383 overflows on the
-# denser power grid (trial T7c), against 660,000 um and 330 without planned
-# repeaters (trial T7d).
-proc path_point {x0 y0 x1 y1 trunk_y distance} {
-  set leg [expr {abs($y0 - $trunk_y)}]
-  set run [expr {abs($x1 - $x0)}]
-  if {$distance <= $leg} {
-    return [list $x0 [expr {$y0 + ($trunk_y > $y0 ? $distance : -$distance)}]]
+# A path runs from its driver straight to its trunk line, along it, and
+# straight to its load. A path that reaches east of the column rises in the
+# column's west part from the south trunk to its band level. A repeater goes
+# at the farthest site on the path within repeater_span of the one before,
+# and each load takes the repeater nearest to it. Trunks in the south
+# channel gave less wire than trunks over the partitions before the egress
+# slices existed (trials T7b and T7c: 666,000 against 760,000 um). With the
+# slices in the channel's east half, its repeaters and the buses on M2 to M4
+# left 14,299 detailed route violations under u_port2's ingress pins (run
+# REL1), and the buses' M2 and M3 spans there cost up to 238 ps a stage.
+proc path_corners {x0 y0 x1 y1 trunk_y band_y} {
+  global column_west column_east
+  if {$band_y < 0 || max($x0, $x1) <= $column_east} {
+    return [list [list $x0 $y0] [list $x0 $trunk_y] [list $x1 $trunk_y] [list $x1 $y1]]
   }
-  if {$distance <= $leg + $run} {
-    return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $leg)}] $trunk_y]
+  if {min($x0, $x1) >= $column_west} {
+    return [list [list $x0 $y0] [list $x0 $band_y] [list $x1 $band_y] [list $x1 $y1]]
   }
-  set rest [expr {$distance - $leg - $run}]
-  return [list $x1 [expr {$trunk_y + ($y1 > $trunk_y ? $rest : -$rest)}]]
+  set corners [list [list $x0 $y0] [list $x0 $trunk_y] [list $column_west $trunk_y] \
+    [list $column_west $band_y] [list $x1 $band_y] [list $x1 $y1]]
+  if {$x0 > $x1} {
+    set corners [list [list $x0 $y0] [list $x0 $band_y] [list $column_west $band_y] \
+      [list $column_west $trunk_y] [list $x1 $trunk_y] [list $x1 $y1]]
+  }
+  return $corners
+}
+
+proc path_length {corners} {
+  set length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+proc path_point {corners distance} {
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x y
+    lassign $to next_x next_y
+    set step [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    if {$distance <= $step} {
+      set fraction [expr {$step > 0.0 ? $distance / $step : 0.0}]
+      return [list [expr {$x + ($next_x - $x) * $fraction}] [expr {$y + ($next_y - $y) * $fraction}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $corners end]
 }
 
 # The next repeater's path distance, or -1 past the load
-proc next_site {x0 y0 x1 y1 trunk_y from to} {
+proc next_site {corners from to} {
   global repeater_span
   for {set at [expr {min($to - 1.0, $from + $repeater_span)}]} {$at > $from + 1.0} {set at [expr {$at - 1.0}]} {
-    if {[on_site {*}[path_point $x0 $y0 $x1 $y1 $trunk_y $at]]} {
+    if {[on_site {*}[path_point $corners $at]]} {
       return $at
     }
   }
   for {set at [expr {$from + $repeater_span + 1.0}]} {$at < $to - 1.0} {set at [expr {$at + 1.0}]} {
-    if {[on_site {*}[path_point $x0 $y0 $x1 $y1 $trunk_y $at]]} {
+    if {[on_site {*}[path_point $corners $at]]} {
       return $at
     }
   }
@@ -531,7 +587,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
   incr count
 
   # Trunk: the north channel for the scan pins on the partitions' north
-  # edges, otherwise the south channel
+  # edges, otherwise the south channel and a level of the band
   set trunk_y [expr {$north ? $north_trunk : $south_trunk}]
 
   # Buffers left by placement
@@ -574,7 +630,17 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
       set side_loads [lreverse $side_loads]
     }
     lassign [lindex $side_loads end] far_term x1 y1
-    set length [expr {abs($y0 - $trunk_y) + abs($x1 - $x0) + abs($y1 - $trunk_y)}]
+    # A load in the south channel takes the band's lowest level. From a
+    # higher one, the last span into the egress slices under u_port2 was up
+    # to 131 um long.
+    set band_y [expr {$band_floor + $trunk_step * ($count % $trunk_levels)}]
+    if {$north} {
+      set band_y -1
+    } elseif {$y1 < $south_edge} {
+      set band_y $band_floor
+    }
+    set corners [path_corners $x0 $y0 $x1 $y1 $trunk_y $band_y]
+    set length [path_length $corners]
     set nodes [list [list $x0 $y0 $net]]
     if {$gate_driver && $both_sides && $length > $repeater_span} {
       set output [place_repeater $net $x0 $y0 crossing_${name}_$inserted]
@@ -586,13 +652,13 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     }
     set at 0.0
     while {$length - $at > $repeater_span} {
-      set next [next_site $x0 $y0 $x1 $y1 $trunk_y $at $length]
+      set next [next_site $corners $at $length]
       if {$next < 0} {
         break
       }
       lappend spans [list [expr {$next - $at}] [$net getName]]
       set at $next
-      lassign [path_point $x0 $y0 $x1 $y1 $trunk_y $at] x y
+      lassign [path_point $corners $at] x y
       set output [place_repeater [lindex $nodes end 2] $x $y crossing_${name}_$inserted]
       incr inserted
       lappend nodes [list $x $y $output]

@@ -98,11 +98,22 @@ set repeater_cell      BUFx12f_ASAP7_75t_R
 set repeater_span      120.0
 set port_buffer_cell   BUFx6f_ASAP7_75t_R
 
+# Trunk band east of the column: 13 levels a row pair apart, from the
+# partitions' halo up to 28 um, so that a path from the west half's pins
+# rising in the column still reaches the column's east edge within one span.
+set trunk_step         2.16
+set trunk_levels       13
+
 # Registers placed by the egress pins: the slices, their resets and the
 # egress interface enables. Left in the column and by the partitions'
 # north-edge reset pins, the last two missed setup to the egr3 pins and
 # slice registers by up to 218 ps (trial T9f).
-set slice_pattern      {^(u_egr[0-9]_slice\.|u_egr[0-9]_(dsc_)?enable\.|u_reset\.slice_rst_n)}
+set slice_pattern      {^(u_egr[0-9]_slice\.|u_egr[0-9]_(dsc_)?enable\.|u_reset\.slice_rst_n|u_config\.outstanding)}
+
+# Registers that count handshakes at egress input pins go beside those pins
+# rather than by the pins that they drive. In the column, the command count
+# took its next state from egr0_dsc_ready over 200 um (run REL1: -232.3 ps).
+set count_pattern      {^u_config\.outstanding}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
