@@ -317,7 +317,7 @@ to 3 and after odd fragments). Stuck at 0 in lanes 12 to 15 it passes every
 run.
 
 5. Egress register slices
-========================
+=========================
 
 The egress handshake of u_port0 does not fit one cycle (specification,
 section 5.5), so every egress port now ends in a register slice beside its

@@ -290,7 +290,7 @@ Memory test    mbist_ctrl    Starts the four partition engines and the bank
                              engine, gathers 16 fail bits and done
 Reset          reset_ctrl    rst_n synchroniser with a test-mode bypass, one
                              registered reset per partition
-Enables        interface_    One release synchroniser copy per interface,
+Enables        interface\_   One release synchroniser copy per interface,
                enable (x14)  cleared asynchronously by rst_n, gating its pins
 Egress slices  egress_slice  Two-entry register slice on each egress port's
                (x4)          data and descriptor channels, with registered
@@ -625,20 +625,25 @@ utilization of about 54.6%, instead of deriving it.
 5.2 Placement
 -------------
 
-The die is 400 x 200 um, with the long edge south. From west to east it holds
-u_port0, u_port1, the central column, u_port2 and u_port3, all in R0. The
-regions are listed below.
+The die is 522.72 x 261.36 um, with the long edge south. From west to east it
+holds u_port0, u_port1, the central column, u_port2 and u_port3, all in R0,
+with 2.16 um margins at the west and east edges. The regions are listed
+below.
 
 =================== ========================= =====================================
 Region              Size                      Contents
 =================== ========================= =====================================
-u_port0 to u_port3  80 x 176 um each          One partition each
-Central column      55 x 176 um               Banks, crossbar, configuration, TAP,
-                                              memory test, reset
-Plain channels      8 um wide                 Between u_port0 and u_port1, and
-                                              between u_port2 and u_port3
-South channel       12 um high                Bus buffers, rst_n gating
-North channel       10 um high                Clock tree, lockup latches, scan and
+u_port0 to u_port3  110.16 x 238.68 um each   One partition each
+Central column      62.21 um wide, full       Banks, crossbar, configuration, TAP,
+                    height                    memory test, reset, crossing
+                                              repeaters
+Plain channels      7.78 um wide              Between u_port0 and u_port1, and
+                                              between u_port2 and u_port3,
+                                              crossing repeaters
+South channel       15.12 um high             Egress slices, interface enables,
+                                              port buffers, crossing repeaters
+                                              west of the column
+North channel       7.56 um high              Clock feed, lockup latches, scan and
                                               reset distribution
 =================== ========================= =====================================
 
@@ -673,22 +678,30 @@ The south edge follows the neighbours' pin order, from west to east, as listed
 below. Clock, reset, TAP and scan pins are on the north edge, with
 ``scan_out[4p+3:4p]`` above u_port\ *p* and the rest at the centre.
 
-============ ===== ============== ===============
-Group        Pins  Span           Interface
-============ ===== ============== ===============
-``ing0_*``   146   5 to 50 um     Ingress port 0
-``ing1_*``   146   50 to 95 um    Ingress port 1
-``ing2_*``   146   95 to 140 um   Ingress port 2
-``ing3_*``   146   140 to 185 um  Ingress port 3
-``tid_*``    76    190 to 210 um  Install port
-``egr0_*``   242   215 to 260 um  Egress port 0
-``egr1_*``   242   260 to 305 um  Egress port 1
-``egr2_*``   242   305 to 350 um  Egress port 2
-``egr3_*``   242   350 to 395 um  Egress port 3
-============ ===== ============== ===============
+============ ===== ================ ===============
+Group        Pins  Span             Interface
+============ ===== ================ ===============
+``ing0_*``   146   3.0 to 60.5 um   Ingress port 0
+``ing1_*``   146   65.3 to 123.4 um Ingress port 1
+``ing2_*``   146   127.6 to 185.9   Ingress port 2
+                   um
+``ing3_*``   146   190.0 to 247.5   Ingress port 3
+                   um
+``tid_*``    76    251.9 to 270.3   Install port
+                   um
+``egr0_*``   242   279.3 to 327.6   Egress port 0
+                   um
+``egr1_*``   242   341.6 to 389.5   Egress port 1
+                   um
+``egr2_*``   242   403.9 to 451.8   Egress port 2
+                   um
+``egr3_*``   242   466.7 to 514.7   Egress port 3
+                   um
+============ ===== ================ ===============
 
-The south edge holds 1,628 pins, and the tightest group (egress) needs a pin
-every 0.19 um. The partition's pins are placed as listed below.
+The spans are pin centres from the die's west edge, as the pin file gives
+them. The south edge holds 1,628 pins, and the tightest group (egress) has a
+pin every 0.2 um. The partition's pins are placed as listed below.
 
 =========== ======================================================================
 Edge        Pins
