@@ -163,28 +163,49 @@ foreach {side west east} {west u_port0 u_port1 east u_port2 u_port3} {
 # ----------------------------------------------------------------------------
 # South channel feed
 # ----------------------------------------------------------------------------
-# Repeaters at most south_feed_span apart run from the south root west along
-# the south channel and up the column to the clk pin.
+# Repeaters at most south_feed_span apart run from the south root along the
+# south channel to the nearest gap between partitions, up it, and along the
+# north channel to the clk pin. Run along the south channel and up
+# the column, the feed shared u_port2's west rows with the crossing buses'
+# M6 trunks, and global route took it round them: the slices came 100 ps
+# after the column's registers (trial T16).
 set south_head clk_south_root/A
 [$south_root findITerm A] connect $clock_net
 set south_x [expr {$south_x / double($dbu)}]
 set south_y [expr {$south_y / double($dbu)}]
-set feed_length [expr {abs($south_x - $root_x) + abs($root_y - $south_y)}]
+set boxes [lsort -real -index 0 [lmap inst [get_cells -filter "ref_name == srp_port"] {
+  set box [[$block findInst [get_full_name $inst]] getBBox]
+  list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}]]
+set feed_x ""
+foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+  set gap [expr {([lindex $west 1] + [lindex $east 0]) / 2.0}]
+  if {$feed_x eq "" || abs($gap - $south_x) < abs($feed_x - $south_x)} {
+    set feed_x $gap
+  }
+}
+set corners [list [list $south_x $south_y] [list $feed_x $south_y] \
+  [list $feed_x $root_y] [list $root_x $root_y]]
+set legs [lmap from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+  expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}}]
+set feed_length [tcl::mathop::+ {*}$legs]
 set feed_stages [expr {int(ceil($feed_length / $south_feed_span)) - 1}]
 for {set stage 1} {$stage <= $feed_stages} {incr stage} {
   set distance [expr {$feed_length * $stage / ($feed_stages + 1)}]
-  set along [expr {abs($south_x - $root_x)}]
-  if {$distance <= $along} {
-    set x [expr {$south_x + ($root_x - $south_x) * $distance / $along}]
-    set y $south_y
-  } else {
-    set x $root_x
-    set y [expr {$south_y + $distance - $along}]
+  foreach leg $legs from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    if {$distance <= $leg} {
+      set fraction [expr {$leg > 0.0 ? $distance / $leg : 0.0}]
+      set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}]
+      set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]
+      break
+    }
+    set distance [expr {$distance - $leg}]
   }
   insert_clock_buffer $clock_root_buffer [$clock_net getName] [get_pins $south_head] $x $y \
     clk_south_feed_$stage clk_south_feed_${stage}_net
   set south_head clk_south_feed_$stage/A
 }
+puts [format "South feed: %.1f um through the channel at x = %.1f um, %d repeaters" $feed_length $feed_x $feed_stages]
 
 # One buffer drives both register trees, and one at the clk pin drives the
 # registers and the partitions, so that a delay stage added to one side
