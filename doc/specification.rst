@@ -726,10 +726,12 @@ which is 28% of the 2,750 M6 tracks in its height.
 
 The partition's budgets are the top's budgets plus the top's delay to the
 farthest copy. Ingress crosses from the pins to the partition, and the worst
-copy is u_port3. Each crossing runs about 225 to 260 um along the south
-channel and up to the partition's edge, on M6 and M7 with BUFx12f repeaters
-at most 120 um apart, through the interface's enable gate beside the top
-pins. Egress ends in the register slice of each port beside its egress pins
+copy is u_port3. Each crossing runs about 225 to 260 um from its pins to
+the partition's edge, with BUFx12f repeaters at most 120 um apart, through
+the interface's enable gate beside the top pins. West of the column it runs
+along the south channel. East of the column it runs on M6 over the
+partitions' south rows, and leaves the south channel's east half to the
+egress slices. Egress ends in the register slice of each port beside its egress pins
 (section 3.1), so an egress budget is the top's path from the partition pin
 to a slice register, or from a slice's ready register to the partition pin,
 and the worst copy is u_port0. The figures were taken from a placed top with
