@@ -4,6 +4,7 @@
 source flow/srp_top/views.tcl
 source flow/srp_top/settings.tcl
 source flow/common/clock_feed.tcl
+source flow/srp_top/clock_sides.tcl
 set ::clock_tree_built 1
 open_top_stage 9_cts.odb
 
@@ -61,36 +62,84 @@ report_partition_skew $::env(BUILD_DIR)/reports/10_global_route_skew_before_repa
 # Balance on routed clock wires
 # ----------------------------------------------------------------------------
 # Routed clock wires are slower than the placement estimate on which the
-# tree was balanced, and the two sides need not slow alike. In trials of run
+# tree was balanced, and the sides need not slow alike. In trials of run
 # T6 the top's registers came 60 ps ahead of the partitions at SS after
-# global route, and 13 ps once the late leaves were fed again. Delay stages
-# go in front of the early side, as many as the gap holds of the delay of
-# the tree stage's first delay buffer.
+# global route, and 13 ps once the late leaves were fed again. In trial T16
+# and release run REL2 the south channel's registers, behind 400 um of feed,
+# came up to 170 ps after the column's once routed (register spread 145.9
+# and 161.5 ps at SS), though the tree had levelled the two on placement
+# estimates. The south tree is first brought level with the column, then
+# the top's registers with the partitions. Delay stages go in front of the
+# early side, as many as the gap holds of the delay of the tree stage's
+# first delay buffer.
 
-# The load of the split net that leads through delay stages to the
-# partition root, or the other one
-proc clock_side_head {side} {
-  foreach iterm [[[ord::get_db_block] findNet clk_split] getITerms] {
+# The two loads of a split net, as {side head other head}: side is the one
+# whose chain of delay stages leads to an instance matching pattern
+proc split_heads {split pattern} {
+  set heads {}
+  foreach iterm [[[ord::get_db_block] findNet $split] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    while {[string match clk_delay_* [$inst getName]]} {
+    while {[regexp {^clk_.*delay_[0-9]+$} [$inst getName]]} {
       foreach load [[[$inst getFirstOutput] getNet] getITerms] {
         if {[$load isInputSignal]} {
           set inst [$load getInst]
         }
       }
     }
-    set leads_to_partitions [expr {[$inst getName] eq "clk_partition_root"}]
-    if {$leads_to_partitions == ($side eq "partitions")} {
-      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
+    set side [expr {[regexp $pattern [$inst getName]] ? "side" : "other"}]
+    dict set heads $side "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  error "no $side head on clk_split"
+  if {[dict size $heads] != 2} {
+    error "$split has no load leading to $pattern, or no other"
+  }
+  return $heads
 }
 
-set gap [clock_gap]
+# Registers on the clock tree below an instance's output
+proc tree_registers {root} {
+  set registers [dict create]
+  set output [[[ord::get_db_block] findInst $root] getFirstOutput]
+  set nets [list [$output getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict set registers [$inst getName] 1
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  if {![dict size $registers]} {
+    error "no register below $root"
+  }
+  return $registers
+}
+
+# count delay stages in front of head, named prefix_0 upward
+proc insert_route_delays {head count prefix} {
+  global clock_delay_buffer feed_offset
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin [get_pins $head]] getAvgXY] found head_x head_y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_clock_buffer $clock_delay_buffer [get_name [get_nets -of_objects [get_pins $head]]] [get_pins $head] \
+      [expr {$head_x / double($dbu) - $feed_offset * ($stage + 1)}] [expr {$head_y / double($dbu)}] \
+      ${prefix}_$stage ${prefix}ed_$stage
+    set head ${prefix}_$stage/A
+  }
+}
+
 # The tree stage's first delay buffer gives the stage delay. Where the tree
 # stage needed none, a BUFx4f driving one clock buffer input is about 20 ps
 # at SS (the partition's ready-capture leaves, run P8).
@@ -100,10 +149,6 @@ if {[[ord::get_db_block] findInst clk_delay_0] ne "NULL"} {
 } else {
   set stage_delay 20.0
 }
-set route_stages [expr {int(abs($gap) / $stage_delay + 0.5)}]
-set early_side [expr {$gap > 0 ? "partitions" : "registers"}]
-puts [format "Top %+.1f ps from the partitions after global route, %d stages of %.1f ps for the %s" \
-  $gap $route_stages $stage_delay $early_side]
 
 # Every parasitics update during the repair reroutes the changed nets.
 # global_route -start_incremental without flags sets 50 congestion
@@ -116,15 +161,24 @@ global_route -start_incremental -allow_congestion -resistance_aware -congestion_
 # insert_buffer legalises each delay stage with the detailed placer, which
 # faults unless it has been set up in this session.
 detailed_placement
-set head [clock_side_head $early_side]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-lassign [[sta::sta_to_db_pin [get_pins $head]] getAvgXY] found head_x head_y
-for {set stage 0} {$stage < $route_stages} {incr stage} {
-  insert_clock_buffer $clock_delay_buffer [get_name [get_nets -of_objects [get_pins $head]]] [get_pins $head] \
-    [expr {$head_x / double($dbu) - $feed_offset * ($stage + 1)}] [expr {$head_y / double($dbu)}] \
-    clk_route_delay_$stage clk_route_delayed_$stage
-  set head clk_route_delay_$stage/A
-}
+
+set south_registers [tree_registers clk_south_root]
+set gap [south_gap]
+set route_stages [expr {int(abs($gap) / $stage_delay + 0.5)}]
+set heads [split_heads clk_register_split {^clk_south_(feed_[0-9]+|root)$}]
+set early_head [dict get $heads [expr {$gap > 0 ? "other" : "side"}]]
+puts [format "South tree %+.1f ps from the column after global route, %d stages of %.1f ps at %s" \
+  $gap $route_stages $stage_delay $early_head]
+insert_route_delays $early_head $route_stages clk_south_route_delay
+estimate_parasitics -global_routing
+
+set gap [clock_gap]
+set route_stages [expr {int(abs($gap) / $stage_delay + 0.5)}]
+set heads [split_heads clk_split {^clk_partition_root$}]
+set early_head [dict get $heads [expr {$gap > 0 ? "side" : "other"}]]
+puts [format "Top %+.1f ps from the partitions after global route, %d stages of %.1f ps at %s" \
+  $gap $route_stages $stage_delay $early_head]
+insert_route_delays $early_head $route_stages clk_route_delay
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -4,6 +4,7 @@
 source flow/srp_top/views.tcl
 source flow/srp_top/settings.tcl
 source flow/common/clock_feed.tcl
+source flow/srp_top/clock_sides.tcl
 open_top_stage 8_detail_place.odb
 unset_partition_latency
 set block [ord::get_db_block]
@@ -286,22 +287,6 @@ proc trim_leaves {arrivals first_level prefix} {
   }
 }
 
-# The top's register arrivals at SS, split into the south channel's and
-# the column's: {south column}, each a dict of pin and time
-proc side_arrivals {} {
-  global south_registers
-  set south [dict create]
-  set column [dict create]
-  dict for {pin time} [register_clock_arrivals ss] {
-    if {[dict exists $south_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
-      dict set south $pin $time
-    } else {
-      dict set column $pin $time
-    }
-  }
-  return [list $south $column]
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [side_arrivals] south_arrivals column_arrivals
@@ -318,14 +303,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The south channel's registers are brought level with the column first,
 # then both with the partitions.
-proc south_gap {} {
-  lassign [side_arrivals] south_arrivals column_arrivals
-  set south [dict values $south_arrivals]
-  set column [dict values $column_arrivals]
-  return [expr {([tcl::mathfunc::min {*}$south] + [tcl::mathfunc::max {*}$south]
-                 - [tcl::mathfunc::min {*}$column] - [tcl::mathfunc::max {*}$column]) / 2.0}]
-}
-
 set heads [dict create south $south_head column $register_head]
 balance_clock_sides $heads $root_x [expr {$root_y - 3 * $feed_offset}] clk_south_delay -placement south_gap
 set heads [dict create registers clk_registers/A partitions clk_partition_root/A]
