@@ -324,8 +324,9 @@ section 5.5), so every egress port now ends in a register slice beside its
 pins, with registered readies towards the partition. The change was
 reviewed before it went into the design, on a first draft whose findings
 were E1 to E7, and E8 came from the testbench on the second draft. E9
-came from the testbench's command-limit check and E10 from a top trial. The
-table gives each finding and its fix in the design. Rows whose coverage
+came from the testbench's command-limit check and E10 from a top trial. E11
+to E13 came from release run REL1 and trial T16. The table gives each
+finding and its fix in the design. Rows whose coverage
 names a top run stay open until that run has been made.
 
 ==== ==================================== ======== ==================================== ================
@@ -402,6 +403,28 @@ E10  The accept hold register took the    medium   The count runs from the regis
      decode in one cycle from ing0_conn,           from registers after the enable, in  T11 timing
      250 um from the column (trial                 the same cycle as before, so the
      T10a: SS setup -103.5 ps).                    pins see no change.
+
+E11  The crossings ran along the south    high     East of the column the crossings     Release run REL2
+     channel's east half beside the                run on M6 over the partitions'       (detailed route,
+     slices: 329 repeaters between x =             south rows, with repeaters in the    open)
+     290 and 330 um and the buses on M2            column and the plain channels.
+     to M4 under u_port2's ingress pins.
+     The detailed route stalled at
+     14,299 violations, and 85% of the
+     markers in its fifth pass's report
+     lay there (run REL1).
+
+E12  The command count's register stood   medium   The count's registers stand by       Release run REL2
+     in the column and its next state              egr0's descriptor pins on the        (timing, open)
+     by egr0's pins: -232.3 ps at SS               slices' clock tree. Its output path
+     after global route (run REL1).                to ing0_ready crosses the die in a
+                                                   full cycle instead.
+
+E13  The tree levelled the south          medium   The route stage levels the south     Release run REL2
+     channel's registers with the                  tree with the column on routed       (skew, open)
+     column on placement estimates;                parasitics before the top with the
+     routed, they came up to 170 ps                partitions.
+     after the column's (trial T16).
 ==== ==================================== ======== ==================================== ================
 
 Checked and found sound: a descriptor before its first data beat, freedom
