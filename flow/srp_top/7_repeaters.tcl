@@ -4,6 +4,7 @@
 source flow/srp_top/views.tcl
 source flow/common/scan.tcl
 source flow/srp_top/settings.tcl
+source flow/srp_top/paths.tcl
 open_top_stage 7_global_place.odb
 
 set block [ord::get_db_block]
@@ -500,28 +501,6 @@ proc path_corners {x0 y0 x1 y1 trunk_y band_y} {
       [list $column_west $trunk_y] [list $x1 $trunk_y] [list $x1 $y1]]
   }
   return $corners
-}
-
-proc path_length {corners} {
-  set length 0.0
-  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-  }
-  return $length
-}
-
-proc path_point {corners distance} {
-  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    lassign $from x y
-    lassign $to next_x next_y
-    set step [expr {abs($next_x - $x) + abs($next_y - $y)}]
-    if {$distance <= $step} {
-      set fraction [expr {$step > 0.0 ? $distance / $step : 0.0}]
-      return [list [expr {$x + ($next_x - $x) * $fraction}] [expr {$y + ($next_y - $y) * $fraction}]]
-    }
-    set distance [expr {$distance - $step}]
-  }
-  return [lindex $corners end]
 }
 
 # The next repeater's path distance, or -1 past the load

@@ -5,6 +5,7 @@ source flow/srp_top/views.tcl
 source flow/srp_top/settings.tcl
 source flow/common/clock_feed.tcl
 source flow/srp_top/clock_sides.tcl
+source flow/srp_top/paths.tcl
 open_top_stage 8_detail_place.odb
 unset_partition_latency
 set block [ord::get_db_block]
@@ -187,21 +188,10 @@ foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
 }
 set corners [list [list $south_x $south_y] [list $feed_x $south_y] \
   [list $feed_x $root_y] [list $root_x $root_y]]
-set legs [lmap from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-  expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}}]
-set feed_length [tcl::mathop::+ {*}$legs]
+set feed_length [path_length $corners]
 set feed_stages [expr {int(ceil($feed_length / $south_feed_span)) - 1}]
 for {set stage 1} {$stage <= $feed_stages} {incr stage} {
-  set distance [expr {$feed_length * $stage / ($feed_stages + 1)}]
-  foreach leg $legs from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    if {$distance <= $leg} {
-      set fraction [expr {$leg > 0.0 ? $distance / $leg : 0.0}]
-      set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}]
-      set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]
-      break
-    }
-    set distance [expr {$distance - $leg}]
-  }
+  lassign [path_point $corners [expr {$feed_length * $stage / ($feed_stages + 1)}]] x y
   insert_clock_buffer $clock_root_buffer [$clock_net getName] [get_pins $south_head] $x $y \
     clk_south_feed_$stage clk_south_feed_${stage}_net
   set south_head clk_south_feed_$stage/A
