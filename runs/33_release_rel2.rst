@@ -117,12 +117,14 @@ Pass   REL1        REL2 (c)
 0      45,059      32,097
 1      24,267      18,497
 2      22,391      16,200
+3      17,469      12,074
 ====== =========== ===========
 
-The passes took 13.5, 14 and 5.5 minutes with a peak of 23.2 GB. The route
-had fewer violations than REL1's at each pass, but it fell by only 12%
-from the second pass to the third, where REL1's had fallen by 8%, and it
-was stopped in its fourth pass to land the session's work. No top
+The first three passes took 13.5, 14 and 5.5 minutes with a peak of
+23.2 GB. The route had fewer violations than REL1's at each pass and fell
+by 12% and 25% in the third and fourth passes, where REL1's had fallen by
+8% and 22%. It was stopped in its fifth pass at 15:28 to land the
+session's work, so whether it would have converged is not known. No top
 sign-off, top hand-off views or own checks were made.
 
 5. Next

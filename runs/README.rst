@@ -111,8 +111,8 @@ T16   srp_top, global route         -338.5   -33,692    -80.2      34        not
       stopped)
 REL2  srp_port, sign-off on REL1's  +1.0     0          +3.8       0         0         74261 n/a          33_release_rel2.rst
       database at e51d96a
-REL2  srp_top, detailed route       -180.2   -5,674     +10.9      113, 0    16,200    18704 n/a          33_release_rel2.rst
-      (stopped after three
+REL2  srp_top, detailed route       -180.2   -5,674     +10.9      113, 0    12,074    18704 n/a          33_release_rel2.rst
+      (stopped after four
       passes)
 ===== ============================= ======== ========== ========== ========= ========= ===== ============ =============================
 
