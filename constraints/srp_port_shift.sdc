@@ -12,8 +12,9 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift at 100 MHz: every flip-flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Shift at 100 MHz. scan_en is left free, so that its paths to the scan
+# flip-flops are timed at the shift period, which the capture procedure of
+# the test procedures (section 1.3) rests on.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

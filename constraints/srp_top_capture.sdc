@@ -100,10 +100,12 @@ set_output_delay {*}$tap_outside -min 0    [get_ports tdo]
 # Asynchronous inputs and crossings
 # ----------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and, with test_mode high, passes the
-# synchroniser, so it is bounded to one clk period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# With test_mode high, rst_n passes the synchroniser to the registered
+# resets and the interface gates, and a pattern sets it at a capture pulse
+# like any other input, so it is timed against clk, hold included. It may
+# change at the registers' mean clock arrival.
+set_input_delay {*}$outside -max 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # The memory-test start crosses from tck to clk through a synchroniser, and
 # done and fail return to tck, loaded on the synchronised edge of done. Each

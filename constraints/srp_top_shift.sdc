@@ -14,8 +14,9 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift at 100 MHz, with test mode on.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift at 100 MHz, with test mode on. scan_en is left free, so that
+# its paths to the scan flip-flops are timed at the shift period, which the
+# capture procedure of the test procedures (section 1.3) rests on.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -94,10 +95,11 @@ set_output_delay {*}$tap_outside -min 0    [get_ports tdo]
 # Asynchronous inputs and crossings
 # ----------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and, with test_mode high, passes the
-# synchroniser, so it is bounded to one clk period and has no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# With test_mode high, rst_n passes the synchroniser to the registered
+# resets and the interface gates, and the tester drives it like a scan
+# input, so it is timed against clk with the scan pins' budget, hold included.
+set_input_delay {*}$outside -max 4000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0    [get_ports rst_n]
 
 # The memory-test start crosses from tck to clk through a synchroniser, and
 # done and fail return to tck, loaded on the synchronised edge of done. Each

@@ -12,11 +12,13 @@ SIGNOFF_RUNS  := srp_port srp_port_mbist srp_top srp_top_mbist
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
-# Every configuration runs, whatever the verdict of the one before, and the
-# exit status of each is kept (the shell runs with -e, so each status is
-# taken in an if), and signoff-verdict fails if any run or own check failed.
-# Each configuration waits only for its own level, so that under make -j
-# the partition's runs go on beside the top's flow.
+# Every configuration runs, whatever the verdict of the one before. The
+# status file keeps the verdict word of the run's last line, or the exit
+# status where there is none, and signoff-verdict passes only on SIGNOFF
+# PASS from every run and a zero exit from every own check. SIGNOFF OPEN
+# and PARTIAL exit 0 too, so the exit status alone is not enough. Each
+# configuration waits only for its own level, so that under make -j the
+# partition's runs go on beside the top's flow.
 .PHONY: signoff signoff-runs signoff-verdict
 signoff:
 	$(MAKE) --no-print-directory -k signoff-runs handoff || true
@@ -33,15 +35,17 @@ $(SIGNOFF_OUT)/srp_top.status $(SIGNOFF_OUT)/srp_top_mbist.status: \
 $(SIGNOFF_OUT)/%.status: FORCE
 	@mkdir -p $(@D)
 	if signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* \
-	  > $(SIGNOFF_OUT)/$*.log 2>&1; then echo 0 > $@; else echo $$? > $@; fi
+	  > $(SIGNOFF_OUT)/$*.log 2>&1; then code=0; else code=$$?; fi; \
+	verdict=$$(tail -1 $(SIGNOFF_OUT)/$*.log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
+	echo "$${verdict:-exit $$code}" > $@
 	@tail -1 $(SIGNOFF_OUT)/$*.log
 
 signoff-verdict:
 	@status=0; \
 	for run in $(SIGNOFF_RUNS); do \
-	  code=$$(cat $(SIGNOFF_OUT)/$$run.status 2>/dev/null || echo missing); \
-	  echo "$$run: exit $$code, $$(tail -1 $(SIGNOFF_OUT)/$$run.log 2>/dev/null)"; \
-	  [ "$$code" = 0 ] || status=1; \
+	  verdict=$$(cat $(SIGNOFF_OUT)/$$run.status 2>/dev/null || echo missing); \
+	  echo "$$run: $$verdict, $$(tail -1 $(SIGNOFF_OUT)/$$run.log 2>/dev/null)"; \
+	  [ "$$verdict" = PASS ] || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  code=$$(cat build/checks/$$check.status 2>/dev/null || echo missing); \
