@@ -141,8 +141,10 @@ With test_mode high, reset_ctrl passes rst_n around its two-stage
 synchroniser, so the tester controls the reset directly. rst_n then gates
 every ready and valid at the pins without a clock edge, and it is the D input
 of the registered resets, one for each partition and one for the top's own
-logic. rst_n is bounded to one clk period in capture mode and has no hold
-check.
+logic. In shift and capture modes rst_n is timed against clk like a scan
+or functional input, setup and hold. In shift mode it may change up to 40%
+of the period after the clock edge, and in capture mode at the registers'
+mean clock arrival.
 
 The registered resets are scan flip-flops on the top's chains, so in capture
 the logic behind them sees the reset that the pattern loaded, and a low rst_n
