@@ -160,20 +160,22 @@ distinct tags, and responses may return in any order.
 3.1 Segments and streams
 ------------------------
 
-A segment is the run of beats from one with ``sos`` to one with ``eos``
-(one beat may have both). All beats of a segment carry the same ``conn`` and
+A segment is the run of beats from one with ``sos`` to one with ``eos`` (one
+beat may have both). All beats of a segment carry the same ``conn`` and
 ``frame``. A segment continues its connection's stream where that
 connection's previous segment ended. A connection's framing type is taken
 from its first segment after reset or after a clear, and later values of
 ``frame`` on that connection are ignored. Each port accepts one beat a cycle
-for segments of two beats or more. Ready may fall for one cycle after a
-one-beat segment, for one cycle for each fragment start in a beat beyond the
-first, and for one cycle for each fragment whose length field and end lie in
-the same beat. Ready may also fall while the port has four lookups in flight,
-which happens only when several ports look up in one bank at once, and it
-falls for one cycle after each connection clear. Under egress back-pressure
-ready falls a few beats before the payload FIFO is full, so that the beats
-already in the parse pipeline always find room.
+for segments of two beats or more. At ``FIELD_SLOTS`` 4 (the parameter of
+srp_port that sets how many header words are parsed a cycle), ready may fall
+for one cycle after a one-beat segment, for one cycle for each fragment start
+in a beat beyond the first, and for one cycle for each fragment whose length
+field and end lie in the same beat. With 2 or 3 slots, header beats take
+further cycles, which add to these. Ready may also fall while the port has
+four lookups in flight, which happens only when several ports look up in one
+bank at once, and it falls for one cycle after each connection clear. Under
+egress back-pressure ready falls a few beats before the payload FIFO is full,
+so that the beats already in the parse pipeline always find room.
 
 3.2 Fragments and records
 -------------------------
@@ -210,8 +212,9 @@ Offset    Bytes Field
 A message with DataLength greater than 0 has length DataOffset +
 DataLength, and its data is bytes DataOffset to the end. Its DataOffset must
 be 24 or more and a multiple of 8, and the 32-bit sum must not overflow.
-Otherwise the connection's framing is lost: one error is counted and every
-later byte of the connection is discarded until the connection is cleared.
+Otherwise the connection's framing is lost at the last byte of the header's
+DataLength field. One error is counted, and every later byte of the
+connection is discarded until the connection is cleared.
 
 3.3 Header walk
 ---------------
@@ -247,19 +250,19 @@ next 1   data length D            Payload is the next D body bytes
 An RPC reply is walked as an NFSv3 READ reply, since a reply does not say
 which call it answers. The transfer-ID lookup confirms it.
 
-======== ======================== ==========================================
+======== ======================== ==============================================
 Words    Field                    Rule
-======== ======================== ==========================================
+======== ======================== ==============================================
 0        xid                      Transfer ID
 1        msg_type                 1 for a reply
 2        reply_stat               Must be 0 (accepted)
 next 2   verf flavor, length Lv   Lv at most 400, then ceil(Lv/4) words
 next 1   accept_stat              Must be 0 (success)
 next 1   status                   Must be 0 (NFS3_OK)
-next 1   attributes_follow        0, or 1 followed by 21 words of fattr3
+next 1   attributes_follow        Must be 0, or 1 followed by 21 words of fattr3
 next 2   count, eof               Not read
 next 1   data length D            Payload is the next D body bytes
-======== ======================== ==========================================
+======== ======================== ==============================================
 
 An SMB2 message is walked from its 64-byte header (MS-SMB2 section 2.2.1).
 Word 0 must be ``0x424D53FE``. The command is bits 15 to 0 of word 3, the
@@ -283,8 +286,10 @@ not read, so only the first command of a compound message is parsed.
 A value that breaks a "must" rule ends the walk without a descriptor or an
 error, and so does a record that ends before its data length is read. A
 length above its limit (Lc, Lv, Lf, or an SMB2 DataOffset below its
-minimum) ends the walk and counts one error. After the payload, or after a
-walk ends, the rest of the record is skipped.
+minimum) ends the walk and counts one error. A word that breaks a must rule
+counts no error, even if it also holds a length beyond its limit. After the
+payload, or after a walk ends, the rest of the record is skipped, and a
+fragment boundary off the word grid then counts no error.
 
 3.4 Payload
 -----------
@@ -314,7 +319,8 @@ descriptor and no data beat.
 A record whose walk reaches its data length word is placeable. Its header is
 then complete, and its descriptor is formed if the port's parse enable
 (``CTRL`` bit *p*) is set in that cycle. With the bit clear the record gets
-no lookup, no descriptor and no data beats.
+no lookup, no descriptor, no data beats and no error for a payload cut
+short.
 
 * A WRITE call or WRITE request gets an untagged descriptor carrying its ID.
 * A READ reply or READ response is looked up (section 5). A hit gets a
@@ -325,8 +331,9 @@ no lookup, no descriptor and no data beats.
 Descriptors leave a port in the order of their records' header completion.
 A descriptor leaves before the first data beat of its payload. The latency
 from the cycle that accepts the beat completing a header to the descriptor's
-valid at the egress pins is at most 15 cycles without contention and with
-the egress ready.
+valid at the egress pins is at most 15 cycles at ``FIELD_SLOTS`` 4, without
+contention and with the egress ready. With 2 or 3 slots, header beats take
+further cycles, which add to it.
 
 3.6 Errors
 ----------
