@@ -418,9 +418,9 @@ without contention and at most seven cycles after it with contention. The
 install port takes at most one install every second cycle, because
 ``tid_ready`` stays low until the previous install has been granted its bank.
 An install and a lookup of one slot in one cycle are served in either
-order, and the lookup returns either the old or the new entry. A lookup
-made after the install's ``tid_ready`` handshake plus 4 cycles returns the
-new entry.
+order, and the lookup returns either the old or the new entry. A READ whose
+header-completing beat is accepted in or after the cycle of an install's
+handshake sees the new entry.
 
 An install takes a bank cycle as a lookup does, and a port keeps at most two
 lookups waiting for its bank (its request register and its crossbar entry).
@@ -474,8 +474,11 @@ framing recovered. The clear enters the partition's pipeline behind every
 beat that the partition accepted before it (the partition's ingress ready is
 low until those beats have been parsed), so those beats are parsed with
 the old state and their descriptors and payload still leave. Its status
-returns after the row has been written to the memory. The host sends the connection's next
-segment only after the status.
+returns after the row has been written to the memory. The host sends a
+clear only after the connection's last segment has ended, and sends the
+connection's next segment only after the status. A clear of connection 255
+returns result 0 and, beyond the ready cycles that any clear costs, has no
+effect.
 
 6.3 Registers
 -------------
@@ -483,31 +486,35 @@ segment only after the status.
 The registers are 32 bits wide, at byte addresses. Counters count from zero
 after reset and wrap.
 
-============================== ====== ============= ===============================
+============================== ====== ============= ====================================
 Address                        Access Reset         Function
-============================== ====== ============= ===============================
+============================== ====== ============= ====================================
 0x000 ID                       RO     0x53525001    Design identifier
 0x004 CTRL                     RW     0x0000000F    Bits 3:0 parse enable of each port
-0x100 + 0x20p DESC             RO     0             Descriptors sent by port p
+0x100 + 0x20p DESC             RO     0             Placement descriptors sent by port p
 0x104 + 0x20p HIT              RO     0             Lookups of port p that hit
 0x108 + 0x20p MISS             RO     0             Lookups of port p that missed
 0x10C + 0x20p ERR              RO     0             Parse errors of port p
 0x110 + 0x20p RSVD             RO     0             Connection-255 segments on port p
-============================== ====== ============= ===============================
+============================== ====== ============= ====================================
 
-Other addresses, and writes to RO registers, return result 2 with the
-address and a zero value. Opcode 0 is unknown (result 1). A write to CTRL
-returns the command's whole data field, of which bits 3:0 are stored.
-Commands run one at a time in arrival order, and a clear's status waits for
-the partition's write, so later statuses wait behind it. Port 0 stops
-accepting while four commands are between their handshake and the handshake
-of their status on egr0_dsc. ing0_ready is then low from the cycle after the
-fourth command's handshake through the cycle in which a status is taken. A
-write to
-CTRL during traffic takes effect for records whose header completes after
-its status has left; records whose header completes before then may see
-either value. A counter read during traffic returns a value between those
-before and after the read's status.
+DESC counts a descriptor when it enters the port's egress slice. Other
+addresses, and writes to RO registers, return result 2 with the address and a
+zero value. Opcode 0 is unknown (result 1). A write to CTRL returns the
+command's whole data field, of which bits 3:0 are stored. Commands run one at
+a time in arrival order, and a clear's status waits for the partition's
+write, so later statuses wait behind it. Port 0 stops accepting while four
+commands are between their handshake and the handshake of their status on
+egr0_dsc. ing0_ready is then low from the cycle after the fourth command's
+handshake through the cycle in which a status is taken. A write to CTRL
+during traffic takes effect for records whose header completes after its
+status has left. At ``FIELD_SLOTS`` 4 and with the egress ready, records
+whose header completes from 24 cycles before the write's handshake until its
+status has left may see either value, and earlier records see the old value.
+With 2 or 3 slots, or under egress back-pressure, any record whose header
+completes before the status has left may see either value. A counter read
+during traffic returns a value between those before and after the read's
+status.
 
 7. TAP and memory test
 ======================
@@ -528,16 +535,16 @@ An Update-DR of 1 in MBIST_CTRL toggles a start bit on the tck side, and the
 clk side starts a test at each change of that bit that it sees, through a
 synchroniser, while both resets are released. A change made while ``rst_n``
 is low, or while ``trst_n`` is asserted (which clears the start bit), starts
-nothing, and so does a change in the first three cycles after the clk side
-leaves reset. A memory test runs March C- on all 16 memories at once. A
-clear already sent to a partition finishes first. The test then lowers
-every ingress and install ready (the egress channels are gated only by
-``rst_n``), waits for the lookups in flight and the write buffers to drain, then
-takes the memories. Payload and descriptors already formed still leave.
-When every memory has finished, done rises with one fail bit a memory. The
-memories' contents are then undefined, so every ready stays low until the
-next ``rst_n``. A start while a test runs or after one has finished is
-ignored until ``rst_n``.
+nothing, and so does a change in the first three clk cycles after ``rst_n``
+rises. A memory test runs March C- on all 16 memories at once. A clear
+already sent to a partition finishes first. The test then lowers every
+ingress and install ready (the egress channels are gated only by ``rst_n``),
+waits for the lookups in flight and the write buffers to drain, then takes
+the memories. Payload and descriptors already formed still leave. When every
+memory has finished, done rises with one fail bit a memory. The memories'
+contents are then undefined, so every ready stays low until the next
+``rst_n``. A start while a test runs or after one has finished is ignored
+until ``rst_n``.
 
 ============ ==================================================
 Fail bit     Memory
