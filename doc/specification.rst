@@ -289,7 +289,8 @@ TAP            tap_ctrl      IEEE 1149.1 controller with BYPASS, IDCODE,
 Memory test    mbist_ctrl    Starts the four partition engines and the bank
                              engine, gathers 16 fail bits and done
 Reset          reset_ctrl    rst_n synchroniser with a test-mode bypass, one
-                             registered reset per partition
+                             registered reset per partition, per egress slice
+                             and for the top's own logic
 Enables        interface\_   One release synchroniser copy per interface,
                enable (x14)  cleared asynchronously by rst_n, gating its pins
 Egress slices  egress_slice  Two-entry register slice on each egress port's
@@ -384,28 +385,36 @@ reset.
 4.3 Resets
 ----------
 
-``rst_n`` resets every clk register. It is asserted asynchronously and
-released through the two-stage synchroniser in reset_ctrl, which drives one
-registered reset per partition. The synchroniser and those registers are
-flip-flops with an asynchronous reset, and the reset asserts without a clock
-edge. All other clk registers use a synchronous reset, because no ASAP7 scan
-flip-flop has an asynchronous one.
+``rst_n`` resets every clk register. It is released through the two-stage
+synchroniser in reset_ctrl, whose two flip-flops rst_n clears asynchronously.
+reset_ctrl registers the synchroniser's output as one reset for each
+partition, one for each egress slice and one for the top's own logic. These
+registered resets are plain flip-flops that sample the synchroniser, so a
+falling rst_n reaches them at the next clk edge, and the logic behind them,
+which has a synchronous reset, follows at the next edges (each partition
+registers its ``rst_n`` pin once more). No ASAP7 scan flip-flop has an
+asynchronous reset, and only the synchroniser and its copies in the interface
+enables have one.
 
-At the top, each ready and valid pin is gated with rst_n itself, because the
-partitions' registered reset arrives a cycle later than rst_n. Inside a
-partition each ready and valid is the registered value gated by the
-partition's reset and test-busy flags, with no path from its ``rst_n`` pin to
-an output. rst_n has a maximum delay of 0.5 ns to the gated pins. A reset that
-falls at one clk edge then blocks the handshake at the next edge within the
-neighbours' budgets.
+The pins are gated by the interface enables in the meantime. Each of the 14
+enables (one for each ingress port, the install port, each egress data channel
+and each egress descriptor channel, and one in the status merge) holds its own
+copy of the synchroniser beside its pins, which rst_n clears asynchronously,
+and its output gates that interface's handshake. Inside a partition every
+ready and valid is driven by a register whose next state includes the
+partition's reset and test hold, with no path from its ``rst_n`` pin to an
+output. Every path from rst_n is bounded to one clk period of its mode with no
+hold check, so a reset that falls at one clk edge blocks the handshake at the
+next.
 
 After release, each partition clears its 256 rows and the top clears the
 transfer table, one row a cycle in all memories at once. Ready then rises
 after 2 synchroniser cycles, 1 cycle of registered reset, 256 clear cycles and
 1 output cycle, 260 cycles in all, within the specification's 300.
 
-``trst_n`` resets the TAP and its registers asynchronously. These flip-flops
-are not scanned and have an asynchronous reset, as IEEE 1149.1 requires.
+``trst_n`` resets the TAP and its registers asynchronously, as IEEE 1149.1
+requires. None of the flip-flops on tck is scanned, and only the two of the
+done synchroniser have no reset.
 
 What a reset of one domain alone does is listed below, following the Interface
 specification, section 8.
@@ -437,14 +446,25 @@ rst_n.
 4.4 Clock-domain crossings
 --------------------------
 
-The memory-test start crosses from tck to clk as a toggle of one tck flip-flop
-through a ``sync_cell``. The toggle flip-flop is reset by rst_n, not by
-trst_n, because a toggle made by trst_n would look like a start. Its reset
-release needs no synchroniser, since the flip-flop keeps its value unless an
-Update-DR falls in the same cycle. The clk side keeps a copy of the toggle,
-also reset by rst_n. A difference between the synchronised toggle and the copy
-starts the test once the post-reset clear has ended, and a start made during
-the clear waits for its end.
+The memory-test start crosses from tck to clk as a toggle. tap_ctrl inverts
+its toggle flip-flop at each Update-DR of 1 in MBIST_CTRL and sets an alive
+flag at the first tck edge after trst_n, which clears both asynchronously.
+mbist_ctrl takes the two bits through one two-bit ``sync_cell`` and keeps the
+previous synchronised toggle, all reset by the top's registered reset. The
+synchroniser settles over the first three cycles after that reset ends, and a
+difference in them is ignored. After that, a difference between the
+synchronised toggle and its previous value, seen while the synchronised alive
+flag is set, marks a start, and the start is taken in the next cycle only if
+the alive flag is still set. trst_n clears the toggle and the alive flag
+together, and their synchronisers may resolve a cycle apart, so the check a
+cycle later keeps a toggle cleared by trst_n from starting a test. rst_n
+leaves the tck side as it is.
+
+A start that falls in the post-reset clear raises the test hold at once. The
+partitions take their memories only after their own clear has ended and
+their pipelines have drained. The banks are taken after 32 cycles of an idle
+crossbar, which may fall inside the table's clear, and the test then writes
+every row itself.
 
 Done and the 16 fail bits cross back. The fail bits are stable before done
 rises, and the tck side loads MBIST_STATUS once, on the synchronised rising
