@@ -895,13 +895,16 @@ Each partition has four segments of equal length, and the top's segments are
 equal too, which keeps each chain within 3% of the longest. With 9,942 scan
 flip-flops a partition and 3,650 in the top with the egress slices (trial
 T9), a chain holds 2,486 + 229 = 2,715 flip-flops at most and loads in 27.2
-us at 100 MHz. Chains are stitched in
-placement order to keep scan wire under 5% of the routed signal wire. The
-top's segments are stitched after the egress slice registers have been
-placed by their pins, and each lockup latch is clocked from the branch of
-the segment that it ends. The TAP
-registers on tck and the asynchronous-reset flip-flops of reset_ctrl are not
-scanned.
+us at 100 MHz. Chains are stitched in placement order to keep scan wire under
+5% of the routed signal wire. The top's segments are stitched after the
+egress slice registers have been placed by their pins, and each lockup latch
+is clocked from the branch of the segment that it ends. The TAP registers on
+tck are not scanned, and neither are the 30 flip-flops with an asynchronous
+reset: the two of reset_ctrl's synchroniser and the two-stage copy of it in
+each of the 14 interface enables (ing0 to ing3, tid, egr0 to egr3, egr0_dsc
+to egr3_dsc and the status merge's). With test_mode high their outputs are
+bypassed by rst_n, so the enables' synchroniser stages are not tested by
+scan.
 
 7.2 Memory test
 ---------------

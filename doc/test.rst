@@ -27,14 +27,18 @@ this document that depends on the netlist names the run it comes from.
 ----------
 
 Chain *i* runs from ``scan_in[i]`` through a segment of the top's own
-flip-flops, then a DLLx1 lockup latch on the top's clock, then segment
-*i* mod 4 of u_port(*i* div 4), to ``scan_out[i]``. The latch is needed
-because the top's clock tree and each partition's tree are built apart, and
-it holds the top's last bit through the low phase of clk so that the
-partition's first flip-flop takes it at the next rising edge. The latch adds
-no shift cycle. Every flip-flop on clk is on a chain except the two of the
-reset synchroniser, which have an asynchronous reset. The TAP's registers on
-tck are not scanned either.
+flip-flops, then a DLLx1 lockup latch on the top's clock, then segment *i*
+mod 4 of u_port(*i* div 4), to ``scan_out[i]``. The latch is needed because
+the top's clock tree and each partition's tree are built apart, and it holds
+the top's last bit through the low phase of clk so that the partition's first
+flip-flop takes it at the next rising edge. The latch adds no shift cycle.
+Every flip-flop on clk is on a chain except those with an asynchronous reset:
+the two of the reset synchroniser in reset_ctrl and the two-stage copy of it
+in each of the 14 interface enables (ing0 to ing3, tid, egr0 to egr3,
+egr0_dsc to egr3_dsc and the status merge's), 30 flip-flops in all. With
+test_mode high their outputs are bypassed by rst_n, so the enables'
+synchroniser stages are not tested by scan. The TAP's registers on tck are
+not scanned either.
 
 The chains of the final netlists are listed below, as traced by
 ``make sim-scan-top`` on runs T6 and P8, with the result of the shift of
@@ -140,16 +144,17 @@ simulated (section 1.6).
 With test_mode high, reset_ctrl passes rst_n around its two-stage
 synchroniser, so the tester controls the reset directly. rst_n then gates
 every ready and valid at the pins without a clock edge, and it is the D input
-of the registered resets, one for each partition and one for the top's own
-logic. rst_n is bounded to one clk period in capture mode and has no hold
-check.
+of the registered resets, one for each partition, one for each egress slice
+and one for the top's own logic. rst_n is bounded to one clk period in
+capture mode and has no hold check.
 
 The registered resets are scan flip-flops on the top's chains, so in capture
 the logic behind them sees the reset that the pattern loaded, and a low rst_n
 takes effect one rising edge after it is captured there. rst_n is held high
 through every shift cycle, as in the simulation, and a pattern sets it for
-the capture pulses like any other input. The two synchroniser flip-flops are cleared whenever rst_n is
-low, and test_mode keeps them out of every path that the tester observes.
+the capture pulses like any other input. The synchroniser flip-flops of
+reset_ctrl and of the interface enables are cleared whenever rst_n is low,
+and test_mode keeps them out of every path that the tester observes.
 
 1.5 Pattern and vector files
 ----------------------------
