@@ -920,11 +920,8 @@ failing memory by its bit.
 8. RTL freeze
 =============
 
-The RTL is frozen at commit 88aebe0, the last commit that changed a file
-under ``rtl/``. The routed partition and the top's placement, clock tree and
-global route on the partition's views called for no RTL change, and the
-misses still open are layout misses. Coverage and mutants of both levels run
-in CI from the freeze on.
+The RTL freeze point is commit 88aebe0. Coverage and mutants of both levels
+run in CI from the freeze on.
 
 The die outlines at freeze are listed below. They join the locked limits.
 
@@ -937,17 +934,77 @@ srp_top   522.72 x 261.36 um    four partitions, channels and the column
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit and in the run records. Changes to a
-signed-off database are made as ECOs on it. The changes made since the
-freeze are listed below.
+signed-off database are made as ECOs on it. Every commit after the freeze
+point that changed a file under ``rtl/`` is listed below, oldest first.
 
-======= ============ ==========================================================
-Commit  Module       Reason and change
-======= ============ ==========================================================
-8674f9e config_unit  The rtl check of run T5 found egr0_dsc[95] different in
-                     the final netlist, because synthesis removed the status
-                     register's constant kind bit. The four kind bits are now
-                     constants at the egress mux. No behaviour changed.
-======= ============ ==========================================================
+======= ================ ======================================================
+Commit  Modules          Reason and change
+======= ================ ======================================================
+8674f9e config_unit      The rtl check of run T5 found egr0_dsc[95] different
+                         in the final netlist, because synthesis removed the
+                         status register's constant kind bit. The four kind
+                         bits are constants at the egress mux. No behaviour
+                         changed.
+e3b3cf7 srp_top,         Run T6 missed setup by 291.5 ps from
+        reset_ctrl,      u_reset.sync_stage2 to u_port1/ing_valid and by
+        config_unit,     294.7 ps from u_config.merge_status to
+        mbist_ctrl,      egr0_dsc[88], both from one register in the column.
+        interface\_      Each interface gets its own enable beside its pins,
+        enable (new),    an unscanned copy of the reset synchroniser that
+        status_merge     rst_n clears asynchronously, with a test-mode bypass
+        (new)            and a hold register loaded from the hold's next
+                         state. The status merge moves to its own module at
+                         egr0's descriptor pins, with a select copy for each
+                         24 bits.
+c4aadd5 rec_delineator,  Run P8 showed the remainder loop's byte count
+        conn_state,      (s2_after[75]) driving 96 loads through buffers, so
+        payload_select,  the count gets a register copy for each group of
+        payload_fifo,    consumers. The payload FIFO holds a data entry until
+        srp_port         the next beat of its segment has left the parse
+                         path, so that a payload cut by a record that ends in
+                         a beat without payload bytes carries ``last`` on its
+                         final data beat, as the Interface specification,
+                         section 3.4, requires.
+31930b3 conn_state,      At FIELD_SLOTS 2 and 3 the bubble after a one-beat
+        srp_port         segment could be lost in an extractor stall, and a
+                         connection then read its row before its last write.
+                         conn_state holds the bubble through the stall
+                         (parameter EXTRA_PASSES, 0 at four slots). At four
+                         slots the partition was proved equivalent to the
+                         previous revision.
+7630b2a srp_port_pkg,    The extractor's pass count becomes one package
+        field_extractor, function. As a local parameter of srp_port it was
+        srp_port         written onto each black-box partition instance by
+                         the top's synthesis, and the netlist reader of
+                         OpenROAD stopped on it in CI. No behaviour changed.
+290ceb0 port_ingress     Run P10b missed output setup at ing_ready by 9.7 ps.
+                         ing_ready gets its own register that drives the pin
+                         alone, and the internal ready is rebuilt from the
+                         skid flag and a new open flag, proved equal by
+                         ``make formal``.
+d8254e4 srp_top,         The DMA engine's ready could not cross the die to
+        egress_slice     u_port0 and load its output registers in one cycle
+        (new)            (section 5.5). Every egress port ends in a two-entry
+                         register slice on its data and descriptor channels
+                         beside its pins, with registered readies, and a data
+                         beat waits at the pins while a descriptor of its
+                         connection waits in the slice.
+7408083 egress_slice,    Trial T8 missed setup by 469.0 ps, and trial T9e
+        reset_ctrl,      still by 46.3 ps on the slice's connection compare.
+        srp_top          The compare is made a cycle ahead and registered, off
+                         the valid outputs, and each slice gets its own
+                         registered reset beside it.
+8a74f15 config_unit,     Port 0 counted its commands only until their status
+        status_merge,    reached the status merge ahead of the egress slice,
+        srp_top          so it took a fifth and a sixth command while two
+                         statuses waited in the slice, and the testbench's
+                         command-limit check failed. Commands are counted
+                         until their status's handshake at the egr0_dsc pins,
+                         and the accept hold is decoded from registers after
+                         port 0's enable, because a path from ing0_conn
+                         through the count missed setup by 103.5 ps in trial
+                         T10a.
+======= ================ ======================================================
 
 9. Verification
 ===============
