@@ -289,7 +289,8 @@ TAP            tap_ctrl      IEEE 1149.1 controller with BYPASS, IDCODE,
 Memory test    mbist_ctrl    Starts the four partition engines and the bank
                              engine, gathers 16 fail bits and done
 Reset          reset_ctrl    rst_n synchroniser with a test-mode bypass, one
-                             registered reset per partition
+                             registered reset per partition, per egress slice
+                             and for the top's own logic
 Enables        interface\_   One release synchroniser copy per interface,
                enable (x14)  cleared asynchronously by rst_n, gating its pins
 Egress slices  egress_slice  Two-entry register slice on each egress port's
@@ -384,28 +385,36 @@ reset.
 4.3 Resets
 ----------
 
-``rst_n`` resets every clk register. It is asserted asynchronously and
-released through the two-stage synchroniser in reset_ctrl, which drives one
-registered reset per partition. The synchroniser and those registers are
-flip-flops with an asynchronous reset, and the reset asserts without a clock
-edge. All other clk registers use a synchronous reset, because no ASAP7 scan
-flip-flop has an asynchronous one.
+``rst_n`` resets every clk register. It is released through the two-stage
+synchroniser in reset_ctrl, whose two flip-flops rst_n clears asynchronously.
+reset_ctrl registers the synchroniser's output as one reset for each
+partition, one for each egress slice and one for the top's own logic. These
+registered resets are plain flip-flops that sample the synchroniser, so a
+falling rst_n reaches them at the next clk edge, and the logic behind them,
+which has a synchronous reset, follows at the next edges (each partition
+registers its ``rst_n`` pin once more). No ASAP7 scan flip-flop has an
+asynchronous reset, and only the synchroniser and its copies in the interface
+enables have one.
 
-At the top, each ready and valid pin is gated with rst_n itself, because the
-partitions' registered reset arrives a cycle later than rst_n. Inside a
-partition each ready and valid is the registered value gated by the
-partition's reset and test-busy flags, with no path from its ``rst_n`` pin to
-an output. rst_n has a maximum delay of 0.5 ns to the gated pins. A reset that
-falls at one clk edge then blocks the handshake at the next edge within the
-neighbours' budgets.
+The pins are gated by the interface enables in the meantime. Each of the 14
+enables (one for each ingress port, the install port, each egress data channel
+and each egress descriptor channel, and one in the status merge) holds its own
+copy of the synchroniser beside its pins, which rst_n clears asynchronously,
+and its output gates that interface's handshake. Inside a partition every
+ready and valid is driven by a register whose next state includes the
+partition's reset and test hold, with no path from its ``rst_n`` pin to an
+output. Every path from rst_n is bounded to one clk period of its mode with no
+hold check, so a reset that falls at one clk edge blocks the handshake at the
+next.
 
 After release, each partition clears its 256 rows and the top clears the
 transfer table, one row a cycle in all memories at once. Ready then rises
 after 2 synchroniser cycles, 1 cycle of registered reset, 256 clear cycles and
 1 output cycle, 260 cycles in all, within the specification's 300.
 
-``trst_n`` resets the TAP and its registers asynchronously. These flip-flops
-are not scanned and have an asynchronous reset, as IEEE 1149.1 requires.
+``trst_n`` resets the TAP and its registers asynchronously, as IEEE 1149.1
+requires. None of the flip-flops on tck is scanned, and only the two of the
+done synchroniser have no reset.
 
 What a reset of one domain alone does is listed below, following the Interface
 specification, section 8.
@@ -437,14 +446,25 @@ rst_n.
 4.4 Clock-domain crossings
 --------------------------
 
-The memory-test start crosses from tck to clk as a toggle of one tck flip-flop
-through a ``sync_cell``. The toggle flip-flop is reset by rst_n, not by
-trst_n, because a toggle made by trst_n would look like a start. Its reset
-release needs no synchroniser, since the flip-flop keeps its value unless an
-Update-DR falls in the same cycle. The clk side keeps a copy of the toggle,
-also reset by rst_n. A difference between the synchronised toggle and the copy
-starts the test once the post-reset clear has ended, and a start made during
-the clear waits for its end.
+The memory-test start crosses from tck to clk as a toggle. tap_ctrl inverts
+its toggle flip-flop at each Update-DR of 1 in MBIST_CTRL and sets an alive
+flag at the first tck edge after trst_n, which clears both asynchronously.
+mbist_ctrl takes the two bits through one two-bit ``sync_cell`` and keeps the
+previous synchronised toggle, all reset by the top's registered reset. The
+synchroniser settles over the first three cycles after that reset ends, and a
+difference in them is ignored. After that, a difference between the
+synchronised toggle and its previous value, seen while the synchronised alive
+flag is set, marks a start, and the start is taken in the next cycle only if
+the alive flag is still set. trst_n clears the toggle and the alive flag
+together, and their synchronisers may resolve a cycle apart, so the check a
+cycle later keeps a toggle cleared by trst_n from starting a test. rst_n
+leaves the tck side as it is.
+
+A start that falls in the post-reset clear raises the test hold at once. The
+partitions take their memories only after their own clear has ended and
+their pipelines have drained. The banks are taken after 32 cycles of an idle
+crossbar, which may fall inside the table's clear, and the test then writes
+every row itself.
 
 Done and the 16 fail bits cross back. The fail bits are stable before done
 rises, and the tck side loads MBIST_STATUS once, on the synchronised rising
@@ -875,13 +895,16 @@ Each partition has four segments of equal length, and the top's segments are
 equal too, which keeps each chain within 3% of the longest. With 9,942 scan
 flip-flops a partition and 3,650 in the top with the egress slices (trial
 T9), a chain holds 2,486 + 229 = 2,715 flip-flops at most and loads in 27.2
-us at 100 MHz. Chains are stitched in
-placement order to keep scan wire under 5% of the routed signal wire. The
-top's segments are stitched after the egress slice registers have been
-placed by their pins, and each lockup latch is clocked from the branch of
-the segment that it ends. The TAP
-registers on tck and the asynchronous-reset flip-flops of reset_ctrl are not
-scanned.
+us at 100 MHz. Chains are stitched in placement order to keep scan wire under
+5% of the routed signal wire. The top's segments are stitched after the
+egress slice registers have been placed by their pins, and each lockup latch
+is clocked from the branch of the segment that it ends. The TAP registers on
+tck are not scanned, and neither are the 30 flip-flops with an asynchronous
+reset: the two of reset_ctrl's synchroniser and the two-stage copy of it in
+each of the 14 interface enables (ing0 to ing3, tid, egr0 to egr3, egr0_dsc
+to egr3_dsc and the status merge's). With test_mode high their outputs are
+bypassed by rst_n, so the enables' synchroniser stages are not tested by
+scan.
 
 7.2 Memory test
 ---------------
@@ -897,11 +920,8 @@ failing memory by its bit.
 8. RTL freeze
 =============
 
-The RTL is frozen at commit 88aebe0, the last commit that changed a file
-under ``rtl/``. The routed partition and the top's placement, clock tree and
-global route on the partition's views called for no RTL change, and the
-misses still open are layout misses. Coverage and mutants of both levels run
-in CI from the freeze on.
+The RTL freeze point is commit 88aebe0. Coverage and mutants of both levels
+run in CI from the freeze on.
 
 The die outlines at freeze are listed below. They join the locked limits.
 
@@ -914,17 +934,77 @@ srp_top   522.72 x 261.36 um    four partitions, channels and the column
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit and in the run records. Changes to a
-signed-off database are made as ECOs on it. The changes made since the
-freeze are listed below.
+signed-off database are made as ECOs on it. Every commit after the freeze
+point that changed a file under ``rtl/`` is listed below, oldest first.
 
-======= ============ ==========================================================
-Commit  Module       Reason and change
-======= ============ ==========================================================
-8674f9e config_unit  The rtl check of run T5 found egr0_dsc[95] different in
-                     the final netlist, because synthesis removed the status
-                     register's constant kind bit. The four kind bits are now
-                     constants at the egress mux. No behaviour changed.
-======= ============ ==========================================================
+======= ================ ======================================================
+Commit  Modules          Reason and change
+======= ================ ======================================================
+8674f9e config_unit      The rtl check of run T5 found egr0_dsc[95] different
+                         in the final netlist, because synthesis removed the
+                         status register's constant kind bit. The four kind
+                         bits are constants at the egress mux. No behaviour
+                         changed.
+e3b3cf7 srp_top,         Run T6 missed setup by 291.5 ps from
+        reset_ctrl,      u_reset.sync_stage2 to u_port1/ing_valid and by
+        config_unit,     294.7 ps from u_config.merge_status to
+        mbist_ctrl,      egr0_dsc[88], both from one register in the column.
+        interface\_      Each interface gets its own enable beside its pins,
+        enable (new),    an unscanned copy of the reset synchroniser that
+        status_merge     rst_n clears asynchronously, with a test-mode bypass
+        (new)            and a hold register loaded from the hold's next
+                         state. The status merge moves to its own module at
+                         egr0's descriptor pins, with a select copy for each
+                         24 bits.
+c4aadd5 rec_delineator,  Run P8 showed the remainder loop's byte count
+        conn_state,      (s2_after[75]) driving 96 loads through buffers, so
+        payload_select,  the count gets a register copy for each group of
+        payload_fifo,    consumers. The payload FIFO holds a data entry until
+        srp_port         the next beat of its segment has left the parse
+                         path, so that a payload cut by a record that ends in
+                         a beat without payload bytes carries ``last`` on its
+                         final data beat, as the Interface specification,
+                         section 3.4, requires.
+31930b3 conn_state,      At FIELD_SLOTS 2 and 3 the bubble after a one-beat
+        srp_port         segment could be lost in an extractor stall, and a
+                         connection then read its row before its last write.
+                         conn_state holds the bubble through the stall
+                         (parameter EXTRA_PASSES, 0 at four slots). At four
+                         slots the partition was proved equivalent to the
+                         previous revision.
+7630b2a srp_port_pkg,    The extractor's pass count becomes one package
+        field_extractor, function. As a local parameter of srp_port it was
+        srp_port         written onto each black-box partition instance by
+                         the top's synthesis, and the netlist reader of
+                         OpenROAD stopped on it in CI. No behaviour changed.
+290ceb0 port_ingress     Run P10b missed output setup at ing_ready by 9.7 ps.
+                         ing_ready gets its own register that drives the pin
+                         alone, and the internal ready is rebuilt from the
+                         skid flag and a new open flag, proved equal by
+                         ``make formal``.
+d8254e4 srp_top,         The DMA engine's ready could not cross the die to
+        egress_slice     u_port0 and load its output registers in one cycle
+        (new)            (section 5.5). Every egress port ends in a two-entry
+                         register slice on its data and descriptor channels
+                         beside its pins, with registered readies, and a data
+                         beat waits at the pins while a descriptor of its
+                         connection waits in the slice.
+7408083 egress_slice,    Trial T8 missed setup by 469.0 ps, and trial T9e
+        reset_ctrl,      still by 46.3 ps on the slice's connection compare.
+        srp_top          The compare is made a cycle ahead and registered, off
+                         the valid outputs, and each slice gets its own
+                         registered reset beside it.
+8a74f15 config_unit,     Port 0 counted its commands only until their status
+        status_merge,    reached the status merge ahead of the egress slice,
+        srp_top          so it took a fifth and a sixth command while two
+                         statuses waited in the slice, and the testbench's
+                         command-limit check failed. Commands are counted
+                         until their status's handshake at the egr0_dsc pins,
+                         and the accept hold is decoded from registers after
+                         port 0's enable, because a path from ing0_conn
+                         through the count missed setup by 103.5 ps in trial
+                         T10a.
+======= ================ ======================================================
 
 9. Verification
 ===============
