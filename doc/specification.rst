@@ -403,9 +403,11 @@ copy of the synchroniser beside its pins, which rst_n clears asynchronously,
 and its output gates that interface's handshake. Inside a partition every
 ready and valid is driven by a register whose next state includes the
 partition's reset and test hold, with no path from its ``rst_n`` pin to an
-output. Every path from rst_n is bounded to one clk period of its mode with no
-hold check, so a reset that falls at one clk edge blocks the handshake at the
-next.
+output. In func and mbist modes every path from rst_n is bounded to one clk
+period with no hold check, because rst_n is asynchronous there, so a reset
+that falls at one clk edge blocks the handshake at the next. In shift and
+capture modes test_mode takes rst_n around the synchroniser, and it is timed
+against clk with setup and hold like any other input.
 
 After release, each partition clears its 256 rows and the top clears the
 transfer table, one row a cycle in all memories at once. Ready then rises
