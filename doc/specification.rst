@@ -233,8 +233,8 @@ Lookups in flight provided                          4
 Note that this holds only while the lookups that all ports send to one bank
 stay below one a cycle, which is the bank's bandwidth. Four ports that each
 send their shortest placeable records to one bank ask for 4/3 accesses a
-cycle, and the Interface specification, section 3.1, does not yet say what a
-port does then.
+cycle. A port then lowers its ready while it has four lookups in flight, as
+the Interface specification, section 3.1, allows.
 
 2.5 Payload FIFO
 ----------------
