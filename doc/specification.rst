@@ -171,7 +171,8 @@ held across segments. No lookup result is stored, because the lookup starts at
 header completion and its entry goes straight to the descriptor builder.
 
 A memory takes one read or one write a cycle. Reads at a segment's first beat
-have priority, and a write waits in the write buffer for a free cycle.
+and at a clear have priority, and a write waits in the write buffer for a free
+cycle.
 Two-beat segments use the whole bandwidth, with one read and one write every
 two cycles. Read data is valid only in the cycle after a read, and conn_state
 registers it in that cycle.
@@ -185,7 +186,10 @@ cannot yet hold it. This covers the patterns A, A and A, B, A with two-beat
 segments.
 
 A connection clear (Interface specification, section 6.2) enters the pipeline
-behind every beat accepted before it. It resets the connection's row and any
+behind every beat accepted before it. It reads the connection's row as a
+segment's first beat does, so its pass takes the newest copy of that
+connection's state from the write buffer or a loop register and closes a
+payload that the copy shows open. It resets the connection's row and any
 loop register that holds the connection, and ``clr_done`` is raised only after
 the row is written. A segment still in the pipeline therefore cannot write the
 old state back over a cleared row.

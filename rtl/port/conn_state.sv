@@ -2,7 +2,7 @@
 // conn_state.sv : connection rows, write buffer and pipeline entry
 // ============================================================================
 //
-// Row layout (one row per connection, written whole, read at each sos)
+// Row layout (one row per connection, written whole, read at each sos and clear)
 //
 //   Memory    Bits      Field
 //   u_hdr_a   127:40    last 11 stream bytes before the row's next beat
@@ -189,6 +189,7 @@ module conn_state
   logic enter_beat;
   logic read_now;
   logic read_try;
+  logic clear_try;
 
   // Room downstream
   // Every beat inside the pipeline may still add a payload entry, and every
@@ -208,13 +209,15 @@ module conn_state
 
   assign accept     = in_valid & in_ready;
   assign enter_beat = accept & ~reserved_beat;
-  assign take_clear = clr_pending & ~in_valid & ~sweeping & ~bist_owned & ~stall & ~bubble
+  assign clear_try  = clr_pending & ~in_valid & ~sweeping & ~bist_owned & ~bubble
                     & room & ({1'b0, wb_count} + eos_pending + 4'd1 <= 4'(WB_DEPTH));
-  assign read_now   = enter_beat & in_sos;
+  assign take_clear = clear_try & ~stall;
+  assign read_now   = (enter_beat & in_sos) | take_clear;
 
-  // The read is issued for a waiting sos beat before ready is known, so the
-  // stall does not reach the macro pins. Its data is kept only if the beat
-  // is taken.
+  // The read is issued for a waiting sos beat or clear before ready is
+  // known, so the stall does not reach the macro pins. Its data is kept only
+  // if the beat or clear is taken. A clear reads its own row, because its
+  // pass closes the payload that the row shows open.
   assign read_try = in_valid & in_sos & ~reserved_beat & ~bubble & ~sweeping & ~bist_owned
                   & room & wb_room;
 
@@ -402,7 +405,7 @@ module conn_state
     end
   end
 
-  assign drain = ~read_try & ~sweeping & ~bist_owned & wb_valid[0];
+  assign drain = ~read_try & ~clear_try & ~sweeping & ~bist_owned & wb_valid[0];
 
   // Oldest entry at index 0
   always_ff @(posedge clk) begin
@@ -478,6 +481,9 @@ module conn_state
       mem_wdata = '0;
     end else if (read_try) begin
       mem_ce = 1'b1;
+    end else if (clear_try) begin
+      mem_ce   = 1'b1;
+      mem_addr = clr_pending_conn;
     end else if (drain) begin
       mem_ce   = 1'b1;
       mem_we   = 1'b1;

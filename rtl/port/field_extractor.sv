@@ -107,7 +107,8 @@ module field_extractor
 
   assign take = pass_valid & ~hold;
 
-  // The row read for a sos beat is only valid in its first delineator cycle
+  // The row read for a sos beat or a clear is only valid in its first
+  // delineator cycle
   always_ff @(posedge clk) begin
     if (s2_first) begin
       row_walk_hold    <= row_walk(s2_row);
