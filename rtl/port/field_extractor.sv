@@ -1226,7 +1226,8 @@ module field_extractor
   // An RPC reply is walked as a READ reply whatever it answers, so its
   // length can be arbitrary and a cut payload counts no error.
   assign cut_error   = cut & (s4_frame | (start ? place_write : cap_in.cmd_write));
-  assign error_found = s4_valid ? {s4_lost, walk_error, cut_error, break_error} : 4'd0;
+  // A clear's pass ends the state that it removes without an error
+  assign error_found = (s4_valid & ~s4_clear) ? {s4_lost, walk_error, cut_error, break_error} : 4'd0;
 
   // The errors found arrive late, so they are counted into the backlog one
   // cycle later and only their OR reaches evt_error in time. errors_left is

@@ -477,11 +477,13 @@ module rec_delineator
   assign body_mask = old_body | (continues ? new_body : 16'd0);
 
   // Record ends in this pass
+  // A clear passes with no bytes, where last_lane wraps to 15, so it is kept
+  // from closing the fragment that the state shows open.
   logic old_closes;
   logic new_closes;
 
   assign old_closes  = old_active & ~continues & ~old_far & ~old_end[7] & (old_end[6:4] == 3'd0)
-                     & (old_end[3:0] >= pass_lo) & (old_end[3:0] <= last_lane);
+                     & (old_end[3:0] >= pass_lo) & (old_end[3:0] <= last_lane) & ~s2_clear;
   assign new_closes  = carries_record & last_fragment & ~new_far & ~new_end[7] & (new_end[6:4] == 3'd0)
                      & (new_end[3:0] <= last_lane);
   assign rec_end     = old_closes | (continues & new_closes);
