@@ -736,7 +736,7 @@ module field_extractor
     s4_first       <= s3_first;
     s4_body        <= s3_body;
     s4_rec_end     <= s3_rec_end;
-    s4_break       <= s3_break & walk_active_end;
+    s4_break       <= s3_break & (walk_active_end | s3_delin.rec_start);
     s4_lost        <= s3_lost;
     s4_delin       <= s3_delin;
     if (s3_far_reload) begin
@@ -1222,7 +1222,9 @@ module field_extractor
   logic       break_error;
   logic       cut_error;
 
-  assign break_error = s4_break & cap_walk.ok & ~placeable;
+  // A break before the record's first word finds the walk state and ok of
+  // the record before, so rec_start stands for a walk that is still live.
+  assign break_error = s4_break & (cap_walk.ok | s4_delin.rec_start) & ~placeable;
   // An RPC reply is walked as a READ reply whatever it answers, so its
   // length can be arbitrary and a cut payload counts no error.
   assign cut_error   = cut & (s4_frame | (start ? place_write : cap_in.cmd_write));
