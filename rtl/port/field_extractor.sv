@@ -107,7 +107,8 @@ module field_extractor
 
   assign take = pass_valid & ~hold;
 
-  // The row read for a sos beat is only valid in its first delineator cycle
+  // The row read for a sos beat or a clear is only valid in its first
+  // delineator cycle
   always_ff @(posedge clk) begin
     if (s2_first) begin
       row_walk_hold    <= row_walk(s2_row);
@@ -735,7 +736,7 @@ module field_extractor
     s4_first       <= s3_first;
     s4_body        <= s3_body;
     s4_rec_end     <= s3_rec_end;
-    s4_break       <= s3_break & walk_active_end;
+    s4_break       <= s3_break & (walk_active_end | s3_delin.rec_start);
     s4_lost        <= s3_lost;
     s4_delin       <= s3_delin;
     if (s3_far_reload) begin
@@ -1221,11 +1222,14 @@ module field_extractor
   logic       break_error;
   logic       cut_error;
 
-  assign break_error = s4_break & cap_walk.ok & ~placeable;
+  // A break before the record's first word finds the walk state and ok of
+  // the record before, so rec_start stands for a walk that is still live.
+  assign break_error = s4_break & (cap_walk.ok | s4_delin.rec_start) & ~placeable;
   // An RPC reply is walked as a READ reply whatever it answers, so its
   // length can be arbitrary and a cut payload counts no error.
   assign cut_error   = cut & (s4_frame | (start ? place_write : cap_in.cmd_write));
-  assign error_found = s4_valid ? {s4_lost, walk_error, cut_error, break_error} : 4'd0;
+  // A clear's pass ends the state that it removes without an error
+  assign error_found = (s4_valid & ~s4_clear) ? {s4_lost, walk_error, cut_error, break_error} : 4'd0;
 
   // The errors found arrive late, so they are counted into the backlog one
   // cycle later and only their OR reaches evt_error in time. errors_left is
