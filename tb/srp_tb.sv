@@ -55,6 +55,7 @@ module srp_tb;
   localparam int READY_AFTER_RESET = 300;
   localparam int STALL_LIMIT       = 5000;
   localparam int STOP_RUN          = 100;
+  localparam int READY_LOW_LIMIT   = 1000;
   localparam int STALL_START       = 100;
   localparam int STALL_STAGGER     = 250;
   localparam int EDGE_SEARCH       = 400;
@@ -528,6 +529,12 @@ module srp_tb;
         stop_run[port]++;
         if (stop_run[port] >= STOP_RUN && in_stall_window(port))
           stop_seen[port] = 1'b1;
+
+        // With every egress ready and no test or reset under way, nothing
+        // may hold ingress for long
+        if (stop_run[port] == READY_LOW_LIMIT && egress_mode == EGRESS_READY && phase_action == ACTION_NONE)
+          fail($sformatf("ingress %0d: ready low for %0d cycles with a beat offered and every egress ready",
+                         port, READY_LOW_LIMIT));
       end else
         stop_run[port] = 0;
 
@@ -889,6 +896,9 @@ module srp_tb;
         latency_samples++;
         if (latency > max_latency)
           max_latency = latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("egress %0d descriptor %0d: %0d cycles after its header beat %0d, limit %0d", port,
+                         descriptor_pointer[port], latency, header, LATENCY_LIMIT));
       end
     end
   endtask
@@ -900,8 +910,12 @@ module srp_tb;
       fail($sformatf("unexpected status descriptor %h", now));
       return;
     end
-    if (now != expect_line[95:0] && now != expect_line[191:96])
+    if (now != expect_line[95:0] && now != expect_line[191:96]) begin
       fail($sformatf("status %0d: expected %h, got %h", status_pointer, expect_line[95:0], now));
+      if (errors <= 25 && expect_line[83:76] == 8'd2 && expect_line[75:72] == 4'd0)
+        $display("  read of register %h returned %0d, expected %0d", expect_line[47:32], now[31:0],
+                 expect_line[31:0]);
+    end
     if (now[83:76] == 8'd3)
       clear_waiting[now[63:62]][now[71:64]] = 1'b0;
     status_pointer++;
