@@ -1365,13 +1365,17 @@ module srp_tb;
   //                                   connection held by egress back-pressure
   //                                   or displaced by a later connection,
   //                                   port 0 held by four commands awaiting
-  //                                   their status
+  //                                   their status, 24 clears straight after
+  //                                   reset, clears cutting a payload 1 to 17
+  //                                   bytes short, clears beside another
+  //                                   connection's open payload
   //   install           R1 R7         races, misses with payload, READDIR reply
   //   errors            R3            framing lost, truncation, limits, grid,
   //                                   payloads cut by an empty last fragment
   //                                   in a later beat or after an ingress
   //                                   pause, beats over 16 bytes, fragments
-  //                                   over 1 MiB
+  //                                   over 1 MiB, 24 clears while another
+  //                                   connection is inside its payload
   //   backpressure      -             long egress stalls, ingress stop, order
   //   resets            R4 R10 R11    first access after each reset, lookups
   //                     C2            31 idle cycles apart in the drain of an

@@ -1229,9 +1229,131 @@ def run_misaligned():
     return case
 
 
+def clears_in_turn(case, port, connections):
+    """Clears of one port, each sent once the previous status has returned."""
+    for conn in connections:
+        case.wait_status(0, len(case.model.statuses))
+        case.clear(port, conn)
+
+
+def fresh_connections(case, port, connections):
+    used = used_connections(case, port)
+    assert not used & set(connections), "connection already used on port %d" % port
+    return connections
+
+
+def error_reads(case, ports):
+    case.reads([counter_address(port, COUNTER_NAMES.index("ERR")) for port in ports])
+
+
+def clears_inside_payload_tail(case, rng, rounds):
+    """WRITE payloads cut by a clear a few bytes before their end.
+
+    In each round every port listed sends all but the given number of the
+    payload's bytes on a fresh connection, and once the outputs are idle its
+    ERR is read, the connection cleared and ERR read again. Counts of 1 to
+    16 leave the fragment's end inside the clear's beat of zero bytes, and
+    17 just beyond it.
+    """
+    for frame, missing in rounds:
+        cut = []
+        case.begin()
+        for port, count in missing:
+            conn = port_connections(rng, 1, used_connections(case, port))[0]
+            if frame == FRAME_RPC:
+                record = rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(100)))
+            else:
+                record = smbd_transfer(smb2_write_request(rng, 1200 + count, rng.randbytes(100)))
+            case.segment(port, conn, frame, record[:-count])
+            cut.append((port, conn))
+        case.end()
+
+        case.begin()
+        error_reads(case, [port for port, _ in cut])
+        for port, conn in cut:
+            case.clear(port, conn)
+            error_reads(case, [port])
+        case.end()
+
+
+def clear_behind_open_payload(case, port, rng):
+    """A clear of connection 5 inside its WRITE payload, then its next record behind two others.
+
+    The row last read before the clear is that of connection 8, whose record
+    is complete. The descriptor channel of the port is held while connections
+    10 and 11 send WRITE calls with D = 0 and connection 5 a WRITE call with
+    D = 40, so that connection's descriptor waits in the slice behind theirs
+    and its data beats must wait with it.
+    """
+    fresh_connections(case, port, (5, 6, 8, 10, 11))
+
+    def write(size):
+        return rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(size)))
+
+    case.begin()
+    case.segment(port, 5, FRAME_RPC, write(400)[:128])
+    case.end()
+    for conn in (6, 8):
+        case.begin()
+        case.segment(port, conn, FRAME_RPC, write(8))
+        case.end()
+    case.begin()
+    case.clear(port, 5)
+    case.end()
+    case.begin(egress=EGRESS_HOLD_STATUS, port=port, param=200)
+    for conn, size in ((10, 0), (11, 0), (5, 40)):
+        case.segment(port, conn, FRAME_RPC, write(size))
+    case.end()
+
+
+def clear_of_unused_connection(case, ports, rng):
+    """A clear of connection 7 while connection 13 is left inside its WRITE payload.
+
+    Connection 13 sends the first 128 and then 64 bytes of a WRITE call with
+    D = 400 in two segments, connection 7 has never carried a byte when it is
+    cleared, and then connection 13 sends the rest and connection 12 a whole
+    WRITE call. The first port listed uses RPC, the second SMB Direct.
+    """
+    records = []
+    for port, frame in zip(ports, (FRAME_RPC, FRAME_SMBD)):
+        fresh_connections(case, port, (7, 12, 13))
+        if frame == FRAME_RPC:
+            opened = rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(400)))
+            short = rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(40)))
+        else:
+            opened = smbd_transfer(smb2_write_request(rng, 1000 + port, rng.randbytes(400)))
+            short = smbd_transfer(smb2_write_request(rng, 1001 + port, rng.randbytes(40)))
+        records.append((port, frame, opened, short))
+
+    for start, stop in ((0, 128), (128, 192)):
+        case.begin()
+        for port, frame, opened, _ in records:
+            case.segment(port, 13, frame, opened[start:stop])
+        case.end()
+    case.begin()
+    for port, _, _, _ in records:
+        case.clear(port, 7)
+    case.end()
+    case.begin()
+    for port, frame, opened, short in records:
+        case.segment(port, 13, frame, opened[192:])
+        case.segment(port, 12, frame, short)
+    case.end()
+
+
 def run_configuration():
     case = Case("configuration", 5)
     rng = case.rng
+
+    # Clears of unused connections straight after reset
+    # The rows have not been read since power-up. The phase draws from its
+    # own generator to leave the others' traffic as it was.
+    case.begin()
+    shared = case.rng
+    case.rng = random.Random(50)
+    clears_in_turn(case, 1, range(24))
+    case.rng = shared
+    case.end()
 
     # Register access
     case.begin()
@@ -1345,6 +1467,16 @@ def run_configuration():
     case.begin(action=ACTION_COMMAND_LIMIT, egress=EGRESS_HOLD_STATUS, port=0, param=60)
     case.reads([ID_ADDRESS, CTRL_ADDRESS] * 4)
     case.end()
+
+    # Payloads cut by a clear near their end, and clears beside open payloads
+    # The phases draw from their own generator to leave the others' traffic
+    # as it was.
+    stale = random.Random(51)
+    clears_inside_payload_tail(case, stale, ((FRAME_RPC, ((1, 1), (2, 7), (3, 16))),
+                                             (FRAME_SMBD, ((1, 16), (2, 1), (3, 7))),
+                                             (FRAME_RPC, ((1, 17), (2, 4), (3, 12)))))
+    clear_behind_open_payload(case, 1, stale)
+    clear_of_unused_connection(case, (1, 3), stale)
 
     case.final_reads()
     return case
@@ -1733,6 +1865,34 @@ def megabyte_fragment(case, port, conn):
     case.long_segment(port, conn, FRAME_RPC, head, copies, tail)
 
 
+def clears_beside_open_payload(case, port, rng):
+    """Twenty-four clears of unused connections while another is inside its payload.
+
+    A connection sends the first 128 and then 64 bytes of a WRITE call with
+    D = 400 in two segments, so the row read for its second segment shows
+    the open payload, and the clears go out one after another's status. That
+    connection then sends the rest of its call and another connection a
+    whole WRITE call.
+    """
+    conn = port_connections(rng, 1, used_connections(case, port))[0]
+    opened = rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(400)))
+    for start, stop in ((0, 128), (128, 192)):
+        case.begin()
+        case.segment(port, conn, FRAME_RPC, opened[start:stop])
+        case.end()
+
+    case.begin()
+    clears_in_turn(case, port, port_connections(rng, 24, used_connections(case, port)))
+    case.end()
+
+    case.begin()
+    case.segment(port, conn, FRAME_RPC, opened[192:])
+    other = port_connections(rng, 1, used_connections(case, port))[0]
+    case.segment(port, other, FRAME_RPC,
+                 rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(40))))
+    case.end()
+
+
 LOST_CONNECTIONS = (10, 11, 12, 13, 15, 24)
 
 
@@ -1796,6 +1956,12 @@ def run_errors():
     for port in range(4):
         oversized_beats(case, port, port_connections(rng, 2, used_connections(case, port)))
     case.end()
+
+    # Clears while another connection is inside its payload
+    # The phases draw from their own generator to leave the others' traffic
+    # as it was.
+    late = random.Random(71)
+    clears_beside_open_payload(case, 1, late)
 
     case.final_reads()
 
