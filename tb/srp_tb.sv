@@ -1353,7 +1353,9 @@ module srp_tb;
   //   workload          R7 R8         sustained rate figure, dense lookups,
   //                                   an install beside every lookup
   //   latency           -             latency bound one port at a time, READ
-  //                                   lookups at the request limit on all ports
+  //                                   lookups at the request limit on all ports,
+  //                                   headers behind three empty records or
+  //                                   in 4-byte fragments
   //   short_segments    R5 R6         132-byte READ headers in two-beat segments
   //   misaligned        R2 R3 R9      25-byte messages and 5-byte fragments at
   //                                   lane 0, SMB2 over several messages,
@@ -1374,7 +1376,8 @@ module srp_tb;
   //                                   payloads cut by an empty last fragment
   //                                   in a later beat or after an ingress
   //                                   pause, beats over 16 bytes, fragments
-  //                                   over 1 MiB, 24 clears while another
+  //                                   over 1 MiB, fragments ending inside
+  //                                   header word 0, 24 clears while another
   //                                   connection is inside its payload
   //   backpressure      -             long egress stalls, ingress stop, order
   //   resets            R4 R10 R11    first access after each reset, lookups

@@ -882,6 +882,22 @@ def lookup_burst(case, port, streams):
             case.segment(port, conn, FRAME_RPC, stream[start:start + 32])
 
 
+def crowded_headers(case, port, rng):
+    """READ replies behind several fragment starts in the beats ahead of the completing one.
+
+    The first segment opens with three empty RPC records, so its first beat
+    holds four markers and the data length word is stream bytes 56 to 59, in
+    beat 3. The second reply's header comes in fragments of 4 body bytes, two
+    to a beat.
+    """
+    first, second = port_connections(rng, 2, used_connections(case, port))
+    reply = nfs_read_reply(rng, rng.getrandbits(32), rng.randbytes(8), attributes=False)
+    case.segment(port, first, FRAME_RPC, be32(1 << 31) * 3 + rpc_record(reply))
+    case.idle(port, 40)
+    reply = nfs_read_reply(rng, rng.getrandbits(32), rng.randbytes(8), attributes=False)
+    case.segment(port, second, FRAME_RPC, rpc_record(reply, [4] * 11))
+
+
 def run_latency():
     case = Case("latency", 2)
     plans = []
@@ -909,6 +925,15 @@ def run_latency():
     for port in range(4):
         lookup_burst(case, port, bursts[port])
     case.end()
+
+    # Extra delineator passes ahead of the completing beat, one port at a time
+    # The phases draw from their own generator to leave the others' traffic
+    # as it was.
+    crowded = random.Random(20)
+    for port in range(4):
+        case.begin(flags=FLAG_LATENCY)
+        crowded_headers(case, port, crowded)
+        case.end()
 
     case.final_reads()
     return case
@@ -1865,6 +1890,34 @@ def megabyte_fragment(case, port, conn):
     case.long_segment(port, conn, FRAME_RPC, head, copies, tail)
 
 
+def split_first_word(case, ports, rng):
+    """Records whose first fragment ends inside word 0, each with one error.
+
+    Port p sends, on two fresh connections, a WRITE call (D = 20) whose first
+    RPC fragment holds body bytes 0 to p - 1, and an SMB2 WRITE request
+    (D = 20) whose first SMB Direct message carries p bytes. A whole WRITE
+    follows each on its connection.
+    """
+    case.begin()
+    error_reads(case, ports)
+    case.end()
+
+    case.begin()
+    for port in ports:
+        rpc_conn, smb_conn = port_connections(rng, 2, used_connections(case, port))
+        call = nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(20))
+        after = rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(24)))
+        case.segment(port, rpc_conn, FRAME_RPC, rpc_record(call, [port]) + after)
+        write = smb2_write_request(rng, 1100 + port, rng.randbytes(20))
+        after = smbd_transfer(smb2_write_request(rng, 1110 + port, rng.randbytes(24)))
+        case.segment(port, smb_conn, FRAME_SMBD, smbd_transfer(write, pieces=[port]) + after)
+    case.end()
+
+    case.begin()
+    error_reads(case, ports)
+    case.end()
+
+
 def clears_beside_open_payload(case, port, rng):
     """Twenty-four clears of unused connections while another is inside its payload.
 
@@ -1957,10 +2010,12 @@ def run_errors():
         oversized_beats(case, port, port_connections(rng, 2, used_connections(case, port)))
     case.end()
 
-    # Clears while another connection is inside its payload
+    # Header word 0 split by a fragment end, and clears while another
+    # connection is inside its payload
     # The phases draw from their own generator to leave the others' traffic
     # as it was.
     late = random.Random(71)
+    split_first_word(case, (1, 2, 3), late)
     clears_beside_open_payload(case, 1, late)
 
     case.final_reads()
