@@ -1374,10 +1374,10 @@ def run_configuration():
     # The rows have not been read since power-up. The phase draws from its
     # own generator to leave the others' traffic as it was.
     case.begin()
-    shared = case.rng
+    kept = case.rng
     case.rng = random.Random(50)
     clears_in_turn(case, 1, range(24))
-    case.rng = shared
+    case.rng = kept
     case.end()
 
     # Register access
@@ -2092,7 +2092,7 @@ def run_resets():
     # lookup. The phase draws from its own generator to leave the others'
     # traffic as it was.
     case.begin(action=ACTION_RESET_EDGE, param=150)
-    shared = case.rng
+    kept = case.rng
     case.rng = random.Random(90)
     writes = mixed_traffic(case, connections=3, target=6000, sizes=(64, 200, 512),
                            mix=("write", "smb_write"))
@@ -2113,7 +2113,7 @@ def run_resets():
                                 case.rng.getrandbits(32), case.rng.getrandbits(30))
             case.install(slot, entry, sync=(0, first + 10 + len(used)))
             used.append(slot)
-    case.rng = shared
+    case.rng = kept
     case.end()
 
     # Access from the first cycle after release
