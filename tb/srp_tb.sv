@@ -55,6 +55,7 @@ module srp_tb;
   localparam int READY_AFTER_RESET = 300;
   localparam int STALL_LIMIT       = 5000;
   localparam int STOP_RUN          = 100;
+  localparam int READY_LOW_LIMIT   = 1000;
   localparam int STALL_START       = 100;
   localparam int STALL_STAGGER     = 250;
   localparam int EDGE_SEARCH       = 400;
@@ -528,6 +529,12 @@ module srp_tb;
         stop_run[port]++;
         if (stop_run[port] >= STOP_RUN && in_stall_window(port))
           stop_seen[port] = 1'b1;
+
+        // With every egress ready and no test or reset under way, nothing
+        // may hold ingress for long
+        if (stop_run[port] == READY_LOW_LIMIT && egress_mode == EGRESS_READY && phase_action == ACTION_NONE)
+          fail($sformatf("ingress %0d: ready low for %0d cycles with a beat offered and every egress ready",
+                         port, READY_LOW_LIMIT));
       end else
         stop_run[port] = 0;
 
@@ -889,6 +896,9 @@ module srp_tb;
         latency_samples++;
         if (latency > max_latency)
           max_latency = latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("egress %0d descriptor %0d: %0d cycles after its header beat %0d, limit %0d", port,
+                         descriptor_pointer[port], latency, header, LATENCY_LIMIT));
       end
     end
   endtask
@@ -900,8 +910,12 @@ module srp_tb;
       fail($sformatf("unexpected status descriptor %h", now));
       return;
     end
-    if (now != expect_line[95:0] && now != expect_line[191:96])
+    if (now != expect_line[95:0] && now != expect_line[191:96]) begin
       fail($sformatf("status %0d: expected %h, got %h", status_pointer, expect_line[95:0], now));
+      if (errors <= 25 && expect_line[83:76] == 8'd2 && expect_line[75:72] == 4'd0)
+        $display("  read of register %h returned %0d, expected %0d", expect_line[47:32], now[31:0],
+                 expect_line[31:0]);
+    end
     if (now[83:76] == 8'd3)
       clear_waiting[now[63:62]][now[71:64]] = 1'b0;
     status_pointer++;
@@ -1339,7 +1353,9 @@ module srp_tb;
   //   workload          R7 R8         sustained rate figure, dense lookups,
   //                                   an install beside every lookup
   //   latency           -             latency bound one port at a time, READ
-  //                                   lookups at the request limit on all ports
+  //                                   lookups at the request limit on all ports,
+  //                                   headers behind three empty records or
+  //                                   in 4-byte fragments
   //   short_segments    R5 R6         132-byte READ headers in two-beat segments
   //   misaligned        R2 R3 R9      25-byte messages and 5-byte fragments at
   //                                   lane 0, SMB2 over several messages,
@@ -1351,13 +1367,18 @@ module srp_tb;
   //                                   connection held by egress back-pressure
   //                                   or displaced by a later connection,
   //                                   port 0 held by four commands awaiting
-  //                                   their status
+  //                                   their status, 24 clears straight after
+  //                                   reset, clears cutting a payload 1 to 17
+  //                                   bytes short, clears beside another
+  //                                   connection's open payload
   //   install           R1 R7         races, misses with payload, READDIR reply
   //   errors            R3            framing lost, truncation, limits, grid,
   //                                   payloads cut by an empty last fragment
   //                                   in a later beat or after an ingress
   //                                   pause, beats over 16 bytes, fragments
-  //                                   over 1 MiB
+  //                                   over 1 MiB, fragments ending inside
+  //                                   header word 0, 24 clears while another
+  //                                   connection is inside its payload
   //   backpressure      -             long egress stalls, ingress stop, order
   //   resets            R4 R10 R11    first access after each reset, lookups
   //                     C2            31 idle cycles apart in the drain of an
