@@ -1028,24 +1028,32 @@ workload         One beat a cycle on every port, 64-byte segments, a new
                  connection at every segment, streams of NULL replies, and
                  READ replies whose slots fall in one bank
 latency          One port active at a time, the descriptor latency of each
-                 record
+                 record, with READ reply headers behind three empty RPC
+                 records and in 4-byte RPC fragments
 short_segments   Two-beat and one-beat segments in the patterns A, A, then
                  A, B, A, then A, B, C, A
 misaligned       1,448-byte segments, SMB Direct messages of odd length,
                  multi-fragment records and SMB2 messages over several SMB
                  Direct messages
-config           Register access, the per-connection clear and reuse of the
-                 index, status during port 0 payload traffic
+configuration    Register access, the per-connection clear and reuse of the
+                 index, status during port 0 payload traffic, 24 clears
+                 straight after reset, clears that cut a payload 1 to 17
+                 bytes short with ERR read around each, and clears beside
+                 another connection's open payload
 install          Equal IDs on two ports and two connections, slot collisions,
                  misses, WRITEs, installs racing lookups of their slot
 errors           Malformed, truncated, zero-length and maximum-length
-                 fragments, lost SMB Direct framing
+                 fragments, lost SMB Direct framing, fragments that end
+                 inside header word 0, and 24 clears while another connection
+                 is inside its payload
 backpressure     Long DMA back-pressure on each egress, with a clear behind
                  a stalled segment
-reset            Each reset alone, in mid-traffic and during a memory test, and
+resets           Each reset alone, in mid-traffic and during a memory test, and
                  an access in the first cycle after each
-mbist            A memory test started in mid-traffic, all memories passing
-mbist_fault      One injected fault in each memory kind, seen by its fail bit
+memory_test      A memory test started in mid-traffic, all memories passing
+memory_fault_64  An injected fault in u_state, seen by its fail bit
+memory_fault_128 Injected faults in u_hdr_a and u_hdr_b, seen by their fail
+                 bits
 ================ ==============================================================
 
 The workload run prints ``FIGURE ingress_beats_per_1000_cycles N`` for the
