@@ -12,7 +12,6 @@ module field_extractor
 
   // Pass from the delineator
   input  logic                    pass_valid,
-  input  logic                    pass_final,
   input  logic                    pass_seg_first,
   input  logic                    pass_clear,
   input  logic                    pass_eos,
@@ -28,8 +27,10 @@ module field_extractor
   input  logic [3:0]              quad_first,
   input  logic [15:0]             body_mask,
   input  logic                    rec_end,
-  input  logic                    new_rec_end,
+  input  logic                    walk_stop,
   input  logic                    grid_break,
+  input  logic                    break_early,
+  input  logic [1:0]              record_errors,
   input  logic                    framing_lost,
   input  delin_state_t            delin_next,
   input  logic                    reload_pending,
@@ -64,7 +65,8 @@ module field_extractor
   output logic                    wr_clear,
   output row_t                    wr_row,
 
-  output logic                    evt_error
+  output logic                    evt_error,
+  output logic                    error_backlog
 );
 
   localparam int Passes = field_passes(FIELD_SLOTS);
@@ -75,7 +77,6 @@ module field_extractor
 
   logic                    s3_valid;
   logic                    s3_fresh;
-  logic                    s3_final;
   logic                    s3_seg_first;
   logic                    s3_clear;
   logic                    s3_eos;
@@ -91,8 +92,10 @@ module field_extractor
   logic [3:0]              s3_zero_word;
   logic [15:0]             s3_body;
   logic                    s3_rec_end;
-  logic                    s3_new_end;
+  logic                    s3_stop;
   logic                    s3_break;
+  logic                    s3_early;
+  logic [1:0]              s3_breaks;
   logic                    s3_lost;
   delin_state_t            s3_delin;
   logic                    s3_far_reload;
@@ -129,7 +132,6 @@ module field_extractor
 
   always_ff @(posedge clk) begin
     if (take) begin
-      s3_final       <= pass_final;
       s3_seg_first   <= pass_seg_first;
       s3_clear       <= pass_clear;
       s3_eos         <= pass_eos;
@@ -140,8 +142,10 @@ module field_extractor
       s3_first       <= quad_first;
       s3_body        <= body_mask;
       s3_rec_end     <= rec_end;
-      s3_new_end     <= new_rec_end;
+      s3_stop        <= walk_stop;
       s3_break       <= grid_break;
+      s3_early       <= break_early;
+      s3_breaks      <= record_errors;
       s3_lost        <= framing_lost;
       s3_delin       <= delin_next;
       s3_far_reload  <= reload_pending;
@@ -542,7 +546,7 @@ module field_extractor
       walk_next.pos = POS_DONE;
     end
     if (last_pass) begin
-      if ((s3_rec_end && s3_first == 4'd0) || s3_new_end || s3_break || s3_lost) begin
+      if (s3_stop || s3_lost) begin
         walk_next.pos = POS_DONE;
       end
     end
@@ -662,7 +666,6 @@ module field_extractor
   // ==========================================================================
 
   logic                    s4_valid;
-  logic                    s4_final;
   logic                    s4_seg_first;
   logic                    s4_clear;
   logic                    s4_eos;
@@ -683,6 +686,8 @@ module field_extractor
   logic [4:0]              s4_count [LANES];
   logic                    s4_rec_end;
   logic                    s4_break;
+  logic                    s4_early;
+  logic [1:0]              s4_breaks;
   logic                    s4_lost;
   delin_state_t            s4_delin;
   logic [8*HIST_BYTES-1:0] s4_hist;
@@ -725,7 +730,6 @@ module field_extractor
   end
 
   always_ff @(posedge clk) begin
-    s4_final       <= s3_final;
     s4_seg_first   <= s3_seg_first;
     s4_clear       <= s3_clear;
     s4_eos         <= s3_eos;
@@ -736,6 +740,8 @@ module field_extractor
     s4_body        <= s3_body;
     s4_rec_end     <= s3_rec_end;
     s4_break       <= s3_break & walk_active_end;
+    s4_early       <= s3_early;
+    s4_breaks      <= s3_breaks;
     s4_lost        <= s3_lost;
     s4_delin       <= s3_delin;
     if (s3_far_reload) begin
@@ -877,13 +883,17 @@ module field_extractor
   logic [31:0]    place_id;
   logic           place_write;
   logic           walk_error;
+  logic           old_ok;
 
+  // old_ok is the walk's ok ahead of the beat's last record start, which is
+  // the open record's own when a new record follows it in the beat.
   always_comb begin
     cap_walk     = cap_in;
     placeable    = 1'b0;
     place_id     = cap_in.xfer_id;
     place_write  = 1'b0;
     walk_error   = 1'b0;
+    old_ok       = cap_in.ok;
     for (int quad = 0; quad < 4; quad++) begin
       word_check_t is;
       logic [3:0]  pos;
@@ -894,6 +904,7 @@ module field_extractor
       check = 1'b1;
       over  = 1'b0;
       if (s4_first[quad]) begin
+        old_ok                 = cap_walk.ok;
         cap_walk.ok            = 1'b1;
         cap_walk.status_zero   = 1'b0;
         cap_walk.cmd_read      = 1'b0;
@@ -1159,7 +1170,7 @@ module field_extractor
   // Row write
   // ==========================================================================
 
-  assign wr_valid = s4_valid & s4_final & (s4_eos | s4_clear);
+  assign wr_valid = s4_valid & (s4_eos | s4_clear);
   assign wr_conn  = s4_conn;
   assign wr_clear = s4_clear;
   assign wr_row   = pack_row(s4_hist, s4_delin, s4_walk, cap_next);
@@ -1168,30 +1179,20 @@ module field_extractor
   // Payload entry, one per ingress beat
   // ==========================================================================
 
-  logic [15:0] merged_mask;
-  logic        merged_last;
-  logic [15:0] part_mask;
-  logic        part_last;
+  logic        entry_last;
   logic [3:0]  entry_seq;
 
-  assign parse_leave = s4_valid & s4_final;
-  assign merged_mask = part_mask | pay_mask;
-  assign merged_last = part_last | close | clear_close;
+  assign parse_leave = s4_valid;
+  assign entry_last  = close | clear_close;
   assign entry_seq   = start ? next_seq : cap_in.pay_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_mask  <= 16'd0;
-      part_last  <= 1'b0;
       sel_valid  <= 1'b0;
       pipe_leave <= 1'b0;
     end else begin
-      pipe_leave <= s4_valid & s4_final;
-      sel_valid  <= s4_valid & s4_final & ((merged_mask != 16'd0) | merged_last);
-      if (s4_valid) begin
-        part_mask <= s4_final ? 16'd0 : merged_mask;
-        part_last <= s4_final ? 1'b0 : merged_last;
-      end
+      pipe_leave <= s4_valid;
+      sel_valid  <= s4_valid & ((pay_mask != 16'd0) | entry_last);
     end
   end
 
@@ -1199,11 +1200,11 @@ module field_extractor
     if (s4_valid && (pay_mask != 16'd0 || close || clear_close)) begin
       sel_seq <= entry_seq;
     end
-    if (s4_valid && s4_final) begin
+    if (s4_valid) begin
       sel_data <= s4_data;
-      sel_mask <= merged_mask;
+      sel_mask <= pay_mask;
       sel_conn <= s4_conn;
-      sel_last <= merged_last;
+      sel_last <= entry_last;
     end
   end
 
@@ -1211,40 +1212,53 @@ module field_extractor
   // Error events
   // ==========================================================================
 
-  // Up to four errors can be found in one cycle, and each becomes its own
-  // one-cycle pulse.
+  // Up to six errors can be found in one cycle, two of them grid breaks of
+  // records that start in the beat, and each becomes its own one-cycle
+  // pulse.
   logic [3:0] error_found;
   logic [3:0] error_found_q;
+  logic [1:0] record_found;
+  logic [1:0] record_found_q;
   logic [2:0] errors_counted;
-  logic [3:0] errors_pending;
-  logic [3:0] errors_left;
+  logic [5:0] errors_pending;
+  logic [5:0] errors_left;
   logic       break_error;
   logic       cut_error;
 
-  assign break_error = s4_break & cap_walk.ok & ~placeable;
+  assign break_error  = (s4_break & cap_walk.ok & ~placeable) | (s4_early & old_ok);
   // An RPC reply is walked as a READ reply whatever it answers, so its
   // length can be arbitrary and a cut payload counts no error.
-  assign cut_error   = cut & (s4_frame | (start ? place_write : cap_in.cmd_write));
-  assign error_found = s4_valid ? {s4_lost, walk_error, cut_error, break_error} : 4'd0;
+  assign cut_error    = cut & (s4_frame | (start ? place_write : cap_in.cmd_write));
+  assign error_found  = s4_valid ? {s4_lost, walk_error, cut_error, break_error} : 4'd0;
+  assign record_found = s4_valid ? s4_breaks : 2'd0;
 
   // The errors found arrive late, so they are counted into the backlog one
   // cycle later and only their OR reaches evt_error in time. errors_left is
   // the backlog after this cycle's pulse, as if counted at once.
   assign errors_counted = 3'(error_found_q[0]) + 3'(error_found_q[1])
-                        + 3'(error_found_q[2]) + 3'(error_found_q[3]);
-  assign errors_left    = errors_pending + 4'(errors_counted)
-                        - 4'((errors_pending != 4'd0) || (errors_counted != 3'd0));
+                        + 3'(error_found_q[2]) + 3'(error_found_q[3]) + 3'(record_found_q);
+  assign errors_left    = errors_pending + 6'(errors_counted)
+                        - 6'((errors_pending != 6'd0) || (errors_counted != 3'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_found_q  <= 4'd0;
-      errors_pending <= 4'd0;
+      record_found_q <= 2'd0;
+      errors_pending <= 6'd0;
       evt_error      <= 1'b0;
     end else begin
       error_found_q  <= error_found;
+      record_found_q <= record_found;
       errors_pending <= errors_left;
-      evt_error      <= (errors_left != 4'd0) | (error_found != 4'd0);
+      evt_error      <= (errors_left != 6'd0) | (error_found != 4'd0) | (record_found != 2'd0);
     end
   end
+
+  // Backlog limit
+  // A stream of short fragments that break the word grid can find about two
+  // errors a beat, against one pulse a cycle, so the ingress pins close
+  // while eight or more wait. The beats already accepted go on, and at most
+  // eight of them can add six errors each before the pins stop taking beats.
+  assign error_backlog = errors_pending >= 6'd8;
 
 endmodule

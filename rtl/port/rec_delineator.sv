@@ -34,7 +34,6 @@ module rec_delineator
 
   // Pass towards the field extractor
   output logic           pass_valid,
-  output logic           pass_final,
   output logic           pass_seg_first,
   output logic           pass_clear,
   output logic           pass_eos,
@@ -49,8 +48,10 @@ module rec_delineator
   output logic [3:0]     quad_first,
   output logic [15:0]    body_mask,
   output logic           rec_end,
-  output logic           new_rec_end,
+  output logic           walk_stop,
   output logic           grid_break,
+  output logic           break_early,
+  output logic [1:0]     record_errors,
   output logic           framing_lost,
   output delin_state_t   delin_next,
   output logic           reload_pending,
@@ -67,7 +68,6 @@ module rec_delineator
   logic         prev_valid;
   logic [7:0]   prev_conn;
   delin_state_t prev_state;
-  logic [3:0]   pass_lo;
   logic         sel_cur;
   logic         sel_prev;
   logic         swap;
@@ -211,6 +211,21 @@ module rec_delineator
     return value;
   endfunction
 
+  // Word ending at each lane, in the connection's byte order
+  logic [31:0] lane_word    [LANES];
+  logic [6:0]  lane_quarter [LANES];
+  logic [LANES-1:0] lane_one;
+  logic [LANES-1:0] lane_zero;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_word[lane]    = word_at(window_bytes, lane, frame);
+      lane_quarter[lane] = lane_word[lane][8:2] + 7'(lane_word[lane][1:0] != 2'd0);
+      lane_one[lane]     = lane_word[lane] == 32'd1;
+      lane_zero[lane]    = lane_word[lane] == 32'd0;
+    end
+  end
+
   logic [15:0] in_pass;
   logic [31:0] lane_marker     [LANES];
   logic [31:0] lane_offset     [LANES];
@@ -229,10 +244,15 @@ module rec_delineator
   logic [7:0]  lane_new_end    [LANES];
   logic [15:0] lane_new_body   [LANES];
   logic [3:0]  lane_new_quads  [LANES];
+  logic        lane_ends       [LANES];
+  logic        lane_grid_ok    [LANES];
+  logic        lane_kind_bad   [LANES];
+  logic [LANES-1:0] lane_next  [LANES];
+  logic [7:0]  lane_short_low  [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      in_pass[lane] = (4'(lane) >= pass_lo) && (5'(lane) < s2_mask_bytes);
+      in_pass[lane] = 5'(lane) < s2_mask_bytes;
     end
   end
 
@@ -272,10 +292,21 @@ module rec_delineator
                                               || lane_offset[lane][5:0] > 6'd20 + {1'b0, after}))
                                  ? plus_small(lane_offset[lane], -7'sd20 - 7'(after)) : 32'd0;
 
-    // A second marker inside this beat, possible only for RPC fragments of
+    // A further marker inside this beat, possible only for RPC fragments of
     // up to 11 bytes
     assign lane_second[lane] = ~frame & (lane_marker[lane][30:4] == 27'd0)
                              & ({1'b0, lane_marker[lane][3:0]} + 5'd4 <= after);
+
+    for (genvar target = 0; target < LANES; target++) begin : g_next
+      if (target >= lane + 4) begin : g_reach
+        assign lane_next[lane][target] = lane_second[lane] && lane_marker[lane][3:0] == 4'(target - lane - 4);
+      end else begin : g_short
+        assign lane_next[lane][target] = 1'b0;
+      end
+    end
+
+    // Remainder after an RPC marker, low eight bits with the carry
+    assign lane_short_low[lane] = {2'd0, lane_marker[lane][5:0]} + 8'd4 - {3'd0, after};
 
     // Data lanes of the fragment that starts here
     assign lane_new_far[lane] = frame ? (lane_offset[lane][31:6] != 26'd0) | (data_length[31:6] != 26'd0)
@@ -295,19 +326,104 @@ module rec_delineator
     for (genvar quad = 0; quad < 4; quad++) begin : g_quad
       assign lane_new_quads[lane][quad] = lane_new_body[lane][4*quad + lane % 4];
     end
+
+    assign lane_ends[lane]    = !lane_new_far[lane] && !lane_new_end[lane][7]
+                              && lane_new_end[lane] < {3'd0, s2_mask_bytes};
+    assign lane_grid_ok[lane] = lane_marker[lane][1:0] == 2'd0;
+
+    // A record that starts here and breaks the word grid inside this beat
+    // has read at most xid and msg_type. A msg_type other than 0 or 1 has
+    // already ended its walk.
+    if (lane + 8 < LANES) begin : g_kind
+      assign lane_kind_bad[lane] = (lane_marker[lane][30:3] != 28'd0)
+                                 & ~lane_one[lane+8] & ~lane_zero[lane+8];
+    end else begin : g_no_kind
+      assign lane_kind_bad[lane] = 1'b0;
+    end
   end
 
   // ==========================================================================
-  // Event in this pass
+  // Later events of the beat
   // ==========================================================================
 
-  logic [LANES-1:0] event_hit;
+  // Every later event in a beat follows an RPC marker of at most 11 bytes,
+  // so its lane depends on the beat alone. The lanes reached two and three
+  // events on are formed per lane, and the first event's lane picks them.
+  logic [LANES-1:0] lane_next_two   [LANES];
+  logic [LANES-1:0] lane_next_three [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_next_two[lane]   = '0;
+      lane_next_three[lane] = '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int target = lane + 4; target < LANES; target++) begin
+        if (lane_next[lane][target]) begin
+          lane_next_two[lane] = lane_next_two[lane] | lane_next[target];
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int target = lane + 4; target < LANES; target++) begin
+        if (lane_next[lane][target]) begin
+          lane_next_three[lane] = lane_next_three[lane] | lane_next_two[target];
+        end
+      end
+    end
+  end
+
+  // Remainder after the last event of the beat, for each first lane
+  // Only the low eight bits and a far flag go through the chain. A far
+  // marker at the chain's end has its upper bits summed in the next cycle,
+  // as an SMB Direct reload does.
+  logic [7:0]  chain_low [LANES];
+  logic        chain_far [LANES];
+  logic [31:0] lane_remain [LANES];
+  logic [7:0]  lane_defer_low [LANES];
+  logic        lane_defer [LANES];
+
+  always_comb begin
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      chain_low[lane] = lane_short_low[lane];
+      chain_far[lane] = lane_marker[lane][30:6] != 25'd0;
+      if (lane_second[lane]) begin
+        chain_low[lane] = '0;
+        chain_far[lane] = 1'b0;
+        for (int target = lane + 4; target < LANES; target++) begin
+          if (lane_next[lane][target]) begin
+            chain_low[lane] = chain_low[lane] | chain_low[target];
+            chain_far[lane] = chain_far[lane] | chain_far[target];
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_remain[lane]    = lane_reload[lane];
+      lane_defer_low[lane] = lane_low[lane];
+      lane_defer[lane]     = frame & lane_far[lane];
+      if (lane_second[lane]) begin
+        lane_remain[lane]    = chain_far[lane] ? {26'd1, chain_low[lane][5:0]} : {24'd0, chain_low[lane]};
+        lane_defer_low[lane] = chain_low[lane];
+        lane_defer[lane]     = chain_far[lane];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // First event
+  // ==========================================================================
+
+  logic [LANES-1:0] loop_hit;
   logic        event_at;
+  logic [LANES-1:0] event_hit;
   logic        event_here;
   logic [1:0]  event_grid;
 
-  // Lane of the event, decoded from each of the three possible states and
-  // picked by copy 0 of the select, so the decode starts at the registers
+  // Lane of the event, decoded from each of the three possible states, so
+  // the decode starts at the registers. Copy 0 of the select picks the lane
+  // for the remainder loop alone, and copy 1 picks it for everything else,
+  // which keeps the later events' logic off the loop's select.
   logic [31:0]      source_remain [3];
   logic [2:0]       source_lost;
   logic [LANES-1:0] source_hit    [3];
@@ -333,14 +449,35 @@ module rec_delineator
 
   always_comb begin
     logic [1:0] source;
-    source     = pick_prev[0] ? 2'd1 : pick_row[0] ? 2'd2 : 2'd0;
-    event_at   = source_at[source];
-    event_here = source_here[source];
-    event_hit  = source_hit[source];
-    event_grid = 2'd0;
+    logic [1:0] loop_source;
+    loop_source = pick_prev[0] ? 2'd1 : pick_row[0] ? 2'd2 : 2'd0;
+    source      = pick_prev[1] ? 2'd1 : pick_row[1] ? 2'd2 : 2'd0;
+    event_at    = source_at[loop_source];
+    loop_hit    = source_hit[loop_source];
+    event_here  = source_here[source];
+    event_hit   = source_hit[source];
+    event_grid  = 2'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (event_hit[lane]) begin
         event_grid = 2'(lane % 4);
+      end
+    end
+  end
+
+  // Candidates of the remainder loop
+  logic [31:0] remain_reload;
+  logic [31:0] remain_empty;
+  logic        loop_no_data;
+
+  always_comb begin
+    remain_reload = '0;
+    remain_empty  = '0;
+    loop_no_data  = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (loop_hit[lane]) begin
+        remain_reload = remain_reload | lane_remain[lane];
+        remain_empty  = remain_empty  | lane_empty[lane];
+        loop_no_data  = loop_no_data  | lane_no_data[lane];
       end
     end
   end
@@ -350,14 +487,12 @@ module rec_delineator
   logic [31:0] data_length;
   logic [7:0]  reload_low;
   logic        reload_far;
-  logic [31:0] remain_reload;
-  logic [31:0] remain_empty;
   logic [31:0] start_left;
   logic        no_data;
   logic        bad;
   logic        keeps;
   logic        last_fragment;
-  logic        second_event;
+  logic        kind_bad;
   logic        new_far;
   logic [7:0]  new_end;
   logic [15:0] new_body_at;
@@ -369,14 +504,12 @@ module rec_delineator
     data_length   = '0;
     reload_low    = '0;
     reload_far    = 1'b0;
-    remain_reload = '0;
-    remain_empty  = '0;
     start_left    = '0;
     no_data       = 1'b0;
     bad           = 1'b0;
     keeps         = 1'b0;
     last_fragment = 1'b0;
-    second_event  = 1'b0;
+    kind_bad      = 1'b0;
     new_far       = 1'b0;
     new_end       = '0;
     new_body_at   = '0;
@@ -386,16 +519,14 @@ module rec_delineator
         marker        = marker        | lane_marker[lane];
         data_offset   = data_offset   | lane_offset[lane];
         data_length   = data_length   | lane_length[lane];
-        reload_low    = reload_low    | lane_low[lane];
-        reload_far    = reload_far    | lane_far[lane];
-        remain_reload = remain_reload | lane_reload[lane];
-        remain_empty  = remain_empty  | lane_empty[lane];
+        reload_low    = reload_low    | lane_defer_low[lane];
+        reload_far    = reload_far    | lane_defer[lane];
         start_left    = start_left    | lane_start_left[lane];
         no_data       = no_data       | lane_no_data[lane];
         bad           = bad           | lane_bad[lane];
         keeps         = keeps         | lane_keeps[lane];
         last_fragment = last_fragment | lane_last[lane];
-        second_event  = second_event  | lane_second[lane];
+        kind_bad      = kind_bad      | lane_kind_bad[lane];
         new_far       = new_far       | lane_new_far[lane];
         new_end       = new_end       | lane_new_end[lane];
         new_body_at   = new_body_at   | lane_new_body[lane];
@@ -407,6 +538,151 @@ module rec_delineator
   logic carries_record;
 
   assign carries_record = keeps;
+
+  // ==========================================================================
+  // Events after the first
+  // ==========================================================================
+
+  // Event k of the beat is picked from the first event's lane through the
+  // lanes reached k events on, off the remainder loop.
+  logic [LANES-1:0] hit [4];
+  logic [4:0]       at;
+  logic [3:0]       ev_last;
+  logic [3:0]       ev_grid_ok;
+  logic [3:0]       ev_ends;
+  logic [3:0]       ev_kind_bad;
+  logic [3:0]       ev_quads [4];
+  logic [15:0]      ev_body  [4];
+  logic [1:0]       ev_grid  [4];
+  logic [LANES-1:0] end_hit;
+  logic [24:0]      end_upper;
+
+  always_comb begin
+    hit[0] = event_hit;
+    hit[1] = '0;
+    hit[2] = '0;
+    hit[3] = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (event_hit[lane]) begin
+        hit[1] = hit[1] | lane_next[lane];
+        hit[2] = hit[2] | lane_next_two[lane];
+        hit[3] = hit[3] | lane_next_three[lane];
+      end
+    end
+    at = {1'b0, hit[3] != '0, hit[2] != '0, hit[1] != '0, event_here};
+  end
+
+  always_comb begin
+    ev_last[0]     = last_fragment;
+    ev_grid_ok[0]  = marker[1:0] == 2'd0;
+    ev_ends[0]     = !new_far && !new_end[7] && new_end < {3'd0, s2_mask_bytes};
+    ev_kind_bad[0] = kind_bad;
+    ev_quads[0]    = new_quads_at;
+    ev_body[0]     = new_body_at;
+    ev_grid[0]     = event_grid;
+    for (int k = 1; k < 4; k++) begin
+      ev_last[k]     = 1'b0;
+      ev_grid_ok[k]  = 1'b0;
+      ev_ends[k]     = 1'b0;
+      ev_kind_bad[k] = 1'b0;
+      ev_quads[k]    = '0;
+      ev_body[k]     = '0;
+      ev_grid[k]     = '0;
+      for (int lane = 4 * k; lane < LANES; lane++) begin
+        if (hit[k][lane]) begin
+          ev_last[k]     = ev_last[k]     | lane_last[lane];
+          ev_grid_ok[k]  = ev_grid_ok[k]  | lane_grid_ok[lane];
+          ev_ends[k]     = ev_ends[k]     | lane_ends[lane];
+          ev_kind_bad[k] = ev_kind_bad[k] | lane_kind_bad[lane];
+          ev_quads[k]    = ev_quads[k]    | lane_new_quads[lane];
+          ev_body[k]     = ev_body[k]     | lane_new_body[lane];
+          ev_grid[k]     = ev_grid[k]     | 2'(lane % 4);
+        end
+      end
+    end
+    end_hit   = at[3] ? hit[3] : at[2] ? hit[2] : at[1] ? hit[1] : hit[0];
+    end_upper = '0;
+    for (int lane = 4; lane < LANES; lane++) begin
+      if (end_hit[lane]) begin
+        end_upper = end_upper | lane_marker[lane][30:6];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Records of the beat
+  // ==========================================================================
+
+  // The record open at the beat's start takes every fragment that continues
+  // it, and its words up to its first grid break. Of the records that start
+  // in the beat, only one still open at its end passes words on. One that
+  // also ends here has at most three body words and can never be placed, so
+  // only its grid break is counted here.
+  logic        continues;
+  logic        in_old;
+  logic        old_broken;
+  logic [3:0]  old_quads;
+  logic [15:0] old_run_body;
+  logic        old_run_ends;
+  logic        tail_open;
+  logic        tail_broken;
+  logic [3:0]  tail_words;
+  logic [1:0]  tail_grid;
+  logic [1:0]  breaks_found;
+  logic        final_last;
+  logic [1:0]  final_grid;
+
+  assign continues = state.rec_open;
+
+  always_comb begin
+    logic tail_kind_bad;
+    logic same;
+    logic broken;
+    logic closes;
+    in_old        = 1'b1;
+    old_broken    = 1'b0;
+    old_quads     = 4'd0;
+    old_run_body  = 16'd0;
+    old_run_ends  = 1'b0;
+    tail_open     = 1'b1;
+    tail_broken   = 1'b0;
+    tail_words    = 4'd0;
+    tail_grid     = 2'd0;
+    tail_kind_bad = 1'b0;
+    breaks_found  = 2'd0;
+    final_last    = last_fragment;
+    final_grid    = event_grid;
+    for (int k = 0; k < 4; k++) begin
+      same   = (k == 0) ? continues : ~ev_last[k-1];
+      broken = (k == 0) ? (event_grid != state.grid) : ~ev_grid_ok[k-1];
+      closes = ev_last[k] & (at[k+1] | ev_ends[k]);
+      if (at[k] && (k > 0 || carries_record)) begin
+        if (same && in_old) begin
+          old_broken   = old_broken | broken;
+          old_quads    = old_quads | (old_broken ? 4'd0 : ev_quads[k]);
+          old_run_body = old_run_body | ev_body[k];
+        end else if (same) begin
+          if (broken && !tail_broken && !tail_kind_bad) begin
+            breaks_found = breaks_found + 2'd1;
+          end
+          tail_broken = tail_broken | broken;
+          tail_words  = tail_broken ? 4'd0 : tail_words | ev_quads[k];
+        end else begin
+          in_old        = 1'b0;
+          tail_broken   = 1'b0;
+          tail_words    = ev_quads[k];
+          tail_grid     = ev_grid[k];
+          tail_kind_bad = ev_kind_bad[k];
+        end
+        if (in_old) begin
+          old_run_ends = old_run_ends | closes;
+        end
+        tail_open  = ~closes;
+        final_last = ev_last[k];
+        final_grid = ev_grid[k];
+      end
+    end
+  end
 
   // ==========================================================================
   // Remainder loop
@@ -422,7 +698,7 @@ module rec_delineator
   always_comb begin
     if (!event_at) begin
       remain_next = remain_plain;
-    end else if (frame && no_data) begin
+    end else if (frame && loop_no_data) begin
       remain_next = remain_empty;
     end else begin
       remain_next = remain_reload;
@@ -434,20 +710,19 @@ module rec_delineator
   assign skip_next = event_here ? start_left : skip_left;
 
   // ==========================================================================
-  // Lanes of this pass
+  // Lanes of the open record
   // ==========================================================================
 
-  logic [3:0]  lo_next;
   logic [3:0]  last_lane;
   logic [7:0]  old_end;
   logic        old_far;
   logic [15:0] old_body;
-  logic [15:0] new_body;
   logic        old_active;
-  logic        continues;
-  logic        new_record;
+  logic        old_run;
+  logic        old_closes;
+  logic        tail_old;
+  logic        tail_new;
 
-  assign lo_next   = remain[3:0] + marker[3:0];
   assign last_lane = s2_mask_bytes[3:0] - 4'd1;
 
   // Data lanes of the current fragment
@@ -457,13 +732,9 @@ module rec_delineator
   assign old_end = {2'd0, remain[5:0]} - (frame ? 8'd21 : 8'd5);
 
   assign old_active = state.in_frag & ~state.no_body & ~state.lost;
-  assign continues  = state.rec_open;
-  assign new_record = carries_record & ~continues;
-  assign grid_break = carries_record & continues & (event_grid != state.grid);
 
-  // A second event in the beat never moves the bounds of this pass, because
-  // the current fragment ends before the marker and the new one ends with
-  // the pass.
+  // The current fragment ends before the first event's marker, so its lanes
+  // never overlap those of the fragments that follow.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic old_before_end;
@@ -473,43 +744,26 @@ module rec_delineator
     end
   end
 
-  assign new_body  = carries_record ? new_body_at : 16'd0;
-  assign body_mask = old_body | (continues ? new_body : 16'd0);
+  assign body_mask = old_body | old_run_body;
 
-  // Record ends in this pass
-  logic old_closes;
-  logic new_closes;
-
-  assign old_closes  = old_active & ~continues & ~old_far & ~old_end[7] & (old_end[6:4] == 3'd0)
-                     & (old_end[3:0] >= pass_lo) & (old_end[3:0] <= last_lane);
-  assign new_closes  = carries_record & last_fragment & ~new_far & ~new_end[7] & (new_end[6:4] == 3'd0)
-                     & (new_end[3:0] <= last_lane);
-  assign rec_end     = old_closes | (continues & new_closes);
-  assign new_rec_end = new_record & new_closes;
+  // Record ends and the record open after the beat
+  assign old_run    = event_here & carries_record & continues;
+  assign old_closes = old_active & ~continues & ~old_far & ~old_end[7] & (old_end[6:4] == 3'd0)
+                    & (old_end[3:0] <= last_lane);
+  assign rec_end    = old_run ? old_run_ends : old_closes;
+  assign tail_old   = in_old & ~rec_end;
+  assign tail_new   = ~in_old & tail_open;
   assign framing_lost = bad;
 
   // ==========================================================================
   // Word slots
   // ==========================================================================
 
-  // Quad q holds at most one word end: lane 4q + grid for the current
-  // record, or lane 4q + (event lane mod 4) for the fragment that starts at
-  // the event. A record's first word may arrive several beats after its
-  // header, so rec_start stays set until it has been passed on.
-  logic [31:0] lane_word    [LANES];
-  logic [6:0]  lane_quarter [LANES];
-  logic [LANES-1:0] lane_one;
-  logic [LANES-1:0] lane_zero;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_word[lane]    = word_at(window_bytes, lane, frame);
-      lane_quarter[lane] = lane_word[lane][8:2] + 7'(lane_word[lane][1:0] != 2'd0);
-      lane_one[lane]     = lane_word[lane] == 32'd1;
-      lane_zero[lane]    = lane_word[lane] == 32'd0;
-    end
-  end
-
+  // Quad q holds at most one word end, since two words of a beat end at
+  // least four lanes apart: lane 4q + grid for the open record, or lane
+  // 4q + tail_grid for the record that starts in the beat and stays open.
+  // A record's first word may arrive several beats after its header, so
+  // rec_start stays set until it has been passed on.
   logic [3:0] valid_old;
   logic [3:0] valid_new;
   logic       any_old;
@@ -518,24 +772,22 @@ module rec_delineator
   always_comb begin
     logic seen_old;
     logic seen_new;
-    logic fresh_new;
     seen_old  = 1'b0;
     seen_new  = 1'b0;
     for (int quad = 0; quad < 4; quad++) begin
-      valid_old[quad] = old_body[{2'(quad), state.grid}];
-      valid_new[quad] = carries_record & new_quads_at[quad] & (new_record | (continues & ~grid_break));
+      valid_old[quad] = old_body[{2'(quad), state.grid}] | old_quads[quad];
+      valid_new[quad] = tail_new & tail_words[quad];
     end
-    any_old   = valid_old != 4'd0;
-    any_new   = valid_new != 4'd0;
-    fresh_new = new_record | (continues & state.rec_start & ~any_old);
+    any_old = valid_old != 4'd0;
+    any_new = valid_new != 4'd0;
     for (int quad = 0; quad < 4; quad++) begin
       logic [3:0] lane_old;
       logic [3:0] lane_new;
       lane_old = {2'(quad), state.grid};
-      lane_new = {2'(quad), event_grid};
+      lane_new = {2'(quad), tail_grid};
       quad_valid[quad] = valid_old[quad] | valid_new[quad];
       quad_first[quad] = (valid_old[quad] & state.rec_start & ~seen_old)
-                       | (~valid_old[quad] & valid_new[quad] & fresh_new & ~seen_new);
+                       | (~valid_old[quad] & valid_new[quad] & ~seen_new);
       seen_old = seen_old | valid_old[quad];
       seen_new = seen_new | (~valid_old[quad] & valid_new[quad]);
       quad_lane[quad]    = valid_old[quad] ? lane_old : lane_new;
@@ -546,10 +798,18 @@ module rec_delineator
     end
   end
 
-  // First word still to come after this pass
+  // Walk and grid results
+  // A break of the open record beside words of a new record is judged by
+  // the extractor on the walk ahead of the new record's first word, since
+  // the new record's words follow in the same pass.
   logic start_next;
 
-  assign start_next = new_record ? ~any_new : state.rec_start & ~any_old & ~(continues & any_new);
+  assign start_next    = tail_old ? state.rec_start & ~any_old
+                       : tail_new & ~tail_broken & ~any_new;
+  assign walk_stop     = tail_old ? old_broken : ~tail_new | tail_broken | ~any_new;
+  assign grid_break    = old_broken & ~any_new;
+  assign break_early   = old_broken & any_new;
+  assign record_errors = breaks_found;
 
   // ==========================================================================
   // Next state
@@ -561,25 +821,17 @@ module rec_delineator
     delin_step = state;
     if (s2_clear) begin
       delin_step = '0;
-    end else if (second_event) begin
-      delin_step.remain    = {27'd0, remain[4:0]} + {27'd0, marker[4:0]} + 32'd4;
-      delin_step.body_skip = {27'd0, remain[4:0]};
-      delin_step.grid      = event_grid;
-      delin_step.in_frag   = 1'b1;
-      delin_step.no_body   = 1'b0;
-      delin_step.rec_open  = ~last_fragment;
-      delin_step.rec_start = start_next;
     end else begin
       delin_step.remain    = remain_next;
       delin_step.body_skip = skip_next;
-      delin_step.grid      = (carries_record ? event_grid : state.grid) - count[1:0];
+      delin_step.grid      = (carries_record ? final_grid : state.grid) - count[1:0];
       delin_step.rec_start = start_next;
       if (event_here) begin
         delin_step.in_frag  = ~bad;
         delin_step.no_body  = frame & no_data;
         delin_step.lost     = bad;
         if (!(frame && no_data)) begin
-          delin_step.rec_open = ~last_fragment;
+          delin_step.rec_open = ~final_last;
         end
       end
     end
@@ -589,11 +841,10 @@ module rec_delineator
   // Pass control
   // ==========================================================================
 
-  assign stall          = s2_valid & (hold | second_event);
-  assign advance        = s2_valid & ~hold & ~second_event;
+  assign stall          = s2_valid & hold;
+  assign advance        = s2_valid & ~hold;
   assign pass_valid     = s2_valid;
-  assign pass_final     = ~second_event;
-  assign pass_seg_first = s2_sos & (pass_lo == 4'd0);
+  assign pass_seg_first = s2_sos;
   assign pass_clear     = s2_clear;
   assign pass_eos       = s2_eos;
   assign pass_conn      = s2_conn;
@@ -603,23 +854,20 @@ module rec_delineator
     if (!rst_n) begin
       cur_valid  <= 1'b0;
       prev_valid <= 1'b0;
-      pass_lo    <= 4'd0;
     end else begin
       cur_valid  <= cur_valid_next;
       prev_valid <= prev_valid_next;
-      if (s2_valid && !hold) begin
-        pass_lo <= second_event ? lo_next : 4'd0;
-      end
     end
   end
 
   // ==========================================================================
-  // Deferred SMB Direct reload
+  // Deferred reload
   // ==========================================================================
 
-  // The upper bits of a far reload are summed in the cycle after the event,
-  // away from the remainder loop, and written to whichever register then
-  // holds that connection's state. No event can fall in that cycle.
+  // The upper bits of a far reload (an SMB Direct message, or the last RPC
+  // marker of a beat with several events) are summed in the cycle after the
+  // event, away from the remainder loop, and written to whichever register
+  // then holds that connection's state. No event can fall in that cycle.
   logic        pend_set;
   logic        pend_valid;
   logic [25:0] pend_offset;
@@ -631,7 +879,7 @@ module rec_delineator
   logic        pend_continue;
   logic        pend_borrow;
 
-  assign pend_set = s2_valid & ~s2_clear & ~hold & event_here & frame & ~no_data & reload_far;
+  assign pend_set = s2_valid & ~s2_clear & ~hold & event_here & ~(frame & no_data) & reload_far;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -643,8 +891,8 @@ module rec_delineator
 
   always_ff @(posedge clk) begin
     if (pend_set) begin
-      pend_offset <= data_offset[31:6];
-      pend_length <= data_length[31:6];
+      pend_offset <= frame ? data_offset[31:6] : {1'b0, end_upper};
+      pend_length <= frame ? data_length[31:6] : 26'd0;
       pend_carry  <= reload_low[7:6];
     end
   end

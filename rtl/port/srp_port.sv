@@ -103,6 +103,7 @@ module srp_port
   // ==========================================================================
 
   logic         ingress_hold;
+  logic         error_backlog;
   logic         beat_valid;
   logic         beat_ready;
   logic [127:0] beat_data;
@@ -115,7 +116,7 @@ module srp_port
   port_ingress u_ingress (
     .clk       (clk),
     .rst_n     (local_rst_n),
-    .hold      (ingress_hold),
+    .hold      (ingress_hold | error_backlog),
     .ing_valid (ing_valid),
     .ing_ready (ing_ready),
     .ing_data  (ing_data),
@@ -417,7 +418,6 @@ module srp_port
   );
 
   logic         pass_valid;
-  logic         pass_final;
   logic         pass_seg_first;
   logic         pass_clear;
   logic         pass_eos;
@@ -432,8 +432,10 @@ module srp_port
   logic [3:0]   quad_first;
   logic [15:0]  body_mask;
   logic         rec_end;
-  logic         new_rec_end;
+  logic         walk_stop;
   logic         grid_break;
+  logic         break_early;
+  logic [1:0]   record_errors;
   logic         framing_lost;
   delin_state_t delin_next;
   logic         reload_pending;
@@ -465,7 +467,6 @@ module srp_port
     .ctx_prev       (ctx_prev),
     .ctx_row        (ctx_row),
     .pass_valid     (pass_valid),
-    .pass_final     (pass_final),
     .pass_seg_first (pass_seg_first),
     .pass_clear     (pass_clear),
     .pass_eos       (pass_eos),
@@ -480,8 +481,10 @@ module srp_port
     .quad_first     (quad_first),
     .body_mask      (body_mask),
     .rec_end        (rec_end),
-    .new_rec_end    (new_rec_end),
+    .walk_stop      (walk_stop),
     .grid_break     (grid_break),
+    .break_early    (break_early),
+    .record_errors  (record_errors),
     .framing_lost   (framing_lost),
     .delin_next     (delin_next),
     .reload_pending (reload_pending),
@@ -510,7 +513,6 @@ module srp_port
     .rst_n          (local_rst_n),
     .cfg_enable     (cfg_enable),
     .pass_valid     (pass_valid),
-    .pass_final     (pass_final),
     .pass_seg_first (pass_seg_first),
     .pass_clear     (pass_clear),
     .pass_eos       (pass_eos),
@@ -526,8 +528,10 @@ module srp_port
     .quad_first     (quad_first),
     .body_mask      (body_mask),
     .rec_end        (rec_end),
-    .new_rec_end    (new_rec_end),
+    .walk_stop      (walk_stop),
     .grid_break     (grid_break),
+    .break_early    (break_early),
+    .record_errors  (record_errors),
     .framing_lost   (framing_lost),
     .delin_next     (delin_next),
     .reload_pending (reload_pending),
@@ -555,7 +559,8 @@ module srp_port
     .wr_conn        (wr_conn),
     .wr_clear       (wr_clear),
     .wr_row         (wr_row),
-    .evt_error      (evt_error)
+    .evt_error      (evt_error),
+    .error_backlog  (error_backlog)
   );
 
   // ==========================================================================
