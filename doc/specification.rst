@@ -67,27 +67,20 @@ removed to meet it.
 A port accepts one beat a cycle, back to back, for segments of two beats or
 more, with a new connection at each segment. That is 128 Gb/s against a 100
 Gb/s line. Header words are parsed at one per slot a cycle, and payload always
-moves at one beat a cycle. In traffic that the egress accepts, ready falls
-only for one cycle after the beats listed below, as the Interface
-specification, section 3.1, allows.
-
-===================================== ==========================================
-Beat                                  Cause of the lost cycle
-===================================== ==========================================
-One-beat segment                      A read and a write of each state memory
-                                      fall in one cycle, and the write buffer
-                                      must drain
-More than one fragment start          The record-remainder loop takes a second
-                                      step for the later starts
-A fragment's length field and its end The end is found from a length decoded in
-                                      the same beat, which needs a second loop
-                                      step
-===================================== ==========================================
+moves at one beat a cycle, whatever number of fragments a beat holds. In
+traffic that the egress accepts, ready falls only for one cycle after a
+one-beat segment, as the Interface specification, section 3.1, allows,
+because a read and a write of each state memory then fall in one cycle and
+the write buffer must drain.
 
 Ready is also low while the payload FIFO is full under egress back-pressure,
 during reset and the clear that follows it, and from the start of a memory
 test. Ingress port 0 also stops accepting while four status descriptors wait
-to leave.
+to leave. A port stops accepting while eight or more counted errors wait to
+be signalled, because ``evt_error`` gives one a cycle and a stream of short
+fragments that break the word grid can find more than one a beat. Each such
+error comes with a further fragment start in its beat, for which section 3.1
+lets ready fall.
 
 2. Port partition
 =================
@@ -132,7 +125,12 @@ Memory test      mbist_engine,   March C- on the three memories at once, with
                  mbist_collar    a fail bit each
 ================ =============== =============================================
 
-A start found in a beat takes effect in that beat. The delineator and the
+A start found in a beat takes effect in that beat, and every event of a beat
+is found in the pass that takes it. A later event can only follow an RPC
+marker of at most 11 bytes, so its lane is formed from the beat alone and
+picked through the first event's lane, outside the record-remainder loop. A
+record that starts and ends inside one beat has at most three words and is
+never placed, so only its grid break is counted. The delineator and the
 extractor read each word straight from the two-beat window at its byte offset.
 A record that starts at an offset that is not a multiple of 4 (after an SMB
 Direct message of any length, or an RPC fragment of odd length) therefore
@@ -334,7 +332,9 @@ Egress slice                     egress_slice                1      13
 ================================ =========================== ====== =======
 
 This leaves two cycles of margin. A WRITE needs no lookup, and its
-descriptor reaches the pins after 9 cycles.
+descriptor reaches the pins after 9 cycles. At four field-extract slots no
+stage holds a beat that has been accepted, except the bubble after a one-beat
+segment or a clear, which adds at most two cycles.
 
 4. Clocks, modes and resets
 ===========================
@@ -917,14 +917,25 @@ failing test, named in its commit and in the run records. Changes to a
 signed-off database are made as ECOs on it. The changes made since the
 freeze are listed below.
 
-======= ============ ==========================================================
-Commit  Module       Reason and change
-======= ============ ==========================================================
-8674f9e config_unit  The rtl check of run T5 found egr0_dsc[95] different in
-                     the final netlist, because synthesis removed the status
-                     register's constant kind bit. The four kind bits are now
-                     constants at the egress mux. No behaviour changed.
-======= ============ ==========================================================
+======= ================ ======================================================
+Commit  Module           Reason and change
+======= ================ ======================================================
+8674f9e config_unit      The rtl check of run T5 found egr0_dsc[95] different
+                         in the final netlist, because synthesis removed the
+                         status register's constant kind bit. The four kind
+                         bits are now constants at the egress mux. No
+                         behaviour changed.
+55bf9ce rec_delineator,  Descriptor latency reached 16 cycles with three empty
+        field_extractor, RPC records ahead of a READ reply, and 22 with
+        srp_port         two-beat segments of empty markers between a header
+                         and its completing beat, because each further event
+                         of a beat took a delineator pass that held the beats
+                         already accepted. Every event of a beat is now taken
+                         in one pass, the walk end and the grid breaks of
+                         records inside a beat are decided in the delineator,
+                         and the error backlog closes the ingress pins at
+                         eight.
+======= ================ ======================================================
 
 9. Verification
 ===============
