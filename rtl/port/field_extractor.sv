@@ -30,6 +30,7 @@ module field_extractor
   input  logic                    walk_stop,
   input  logic                    grid_break,
   input  logic                    break_early,
+  input  logic                    break_unstarted,
   input  logic [1:0]              record_errors,
   input  logic                    framing_lost,
   input  delin_state_t            delin_next,
@@ -95,6 +96,7 @@ module field_extractor
   logic                    s3_stop;
   logic                    s3_break;
   logic                    s3_early;
+  logic                    s3_unstarted;
   logic [1:0]              s3_breaks;
   logic                    s3_lost;
   delin_state_t            s3_delin;
@@ -146,6 +148,7 @@ module field_extractor
       s3_stop        <= walk_stop;
       s3_break       <= grid_break;
       s3_early       <= break_early;
+      s3_unstarted   <= break_unstarted;
       s3_breaks      <= record_errors;
       s3_lost        <= framing_lost;
       s3_delin       <= delin_next;
@@ -688,6 +691,7 @@ module field_extractor
   logic                    s4_rec_end;
   logic                    s4_break;
   logic                    s4_early;
+  logic                    s4_unstarted;
   logic [1:0]              s4_breaks;
   logic                    s4_lost;
   delin_state_t            s4_delin;
@@ -740,8 +744,9 @@ module field_extractor
     s4_first       <= s3_first;
     s4_body        <= s3_body;
     s4_rec_end     <= s3_rec_end;
-    s4_break       <= s3_break & (walk_active_end | s3_delin.rec_start);
+    s4_break       <= s3_break & (walk_active_end | s3_unstarted);
     s4_early       <= s3_early;
+    s4_unstarted   <= s3_unstarted;
     s4_breaks      <= s3_breaks;
     s4_lost        <= s3_lost;
     s4_delin       <= s3_delin;
@@ -1227,8 +1232,8 @@ module field_extractor
   logic       cut_error;
 
   // A break before the record's first word finds the walk state and ok of
-  // the record before, so rec_start stands for a walk that is still live.
-  assign break_error  = (s4_break & (cap_walk.ok | s4_delin.rec_start) & ~placeable) | (s4_early & old_ok);
+  // the record before, so it counts whatever they show.
+  assign break_error  = (s4_break & (cap_walk.ok | s4_unstarted) & ~placeable) | (s4_early & (old_ok | s4_unstarted));
   // An RPC reply is walked as a READ reply whatever it answers, so its
   // length can be arbitrary and a cut payload counts no error.
   assign cut_error    = cut & (s4_frame | (start ? place_write : cap_in.cmd_write));

@@ -51,6 +51,7 @@ module rec_delineator
   output logic           walk_stop,
   output logic           grid_break,
   output logic           break_early,
+  output logic           break_unstarted,
   output logic [1:0]     record_errors,
   output logic           framing_lost,
   output delin_state_t   delin_next,
@@ -806,11 +807,15 @@ module rec_delineator
   // the new record's words follow in the same pass.
   logic start_next;
 
-  assign start_next    = tail_old ? state.rec_start & ~any_old
+  assign start_next    = tail_old ? state.rec_start & ~any_old & ~old_broken
                        : tail_new & ~tail_broken & ~any_new;
   assign walk_stop     = tail_old ? old_broken : ~tail_new | tail_broken | ~any_new;
   assign grid_break    = old_broken & ~any_new;
   assign break_early   = old_broken & any_new;
+  // A break ends the record's parse, so its first word never comes. The
+  // extractor counts a break before that word from this flag, since the walk
+  // state it holds then is the record before's.
+  assign break_unstarted = old_broken & state.rec_start;
   assign record_errors = breaks_found;
 
   // ==========================================================================

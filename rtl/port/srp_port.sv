@@ -435,6 +435,7 @@ module srp_port
   logic         walk_stop;
   logic         grid_break;
   logic         break_early;
+  logic         break_unstarted;
   logic [1:0]   record_errors;
   logic         framing_lost;
   delin_state_t delin_next;
@@ -484,6 +485,7 @@ module srp_port
     .walk_stop      (walk_stop),
     .grid_break     (grid_break),
     .break_early    (break_early),
+    .break_unstarted (break_unstarted),
     .record_errors  (record_errors),
     .framing_lost   (framing_lost),
     .delin_next     (delin_next),
@@ -531,6 +533,7 @@ module srp_port
     .walk_stop      (walk_stop),
     .grid_break     (grid_break),
     .break_early    (break_early),
+    .break_unstarted (break_unstarted),
     .record_errors  (record_errors),
     .framing_lost   (framing_lost),
     .delin_next     (delin_next),
