@@ -282,7 +282,6 @@ class Row:
         self.payload_bytes = 0
         self.payload_beat = None
         self.payload_error = True
-        self.header_done = False
 
 
 # ----------------------------------------------------------------------------
@@ -409,7 +408,6 @@ class Port:
             row.in_record = True
             row.body_offset = 0
             row.record = "walk"
-            row.header_done = False
             row.word = bytearray()
             row.walk = rpc_walk() if row.framing == FRAME_RPC else smb2_walk()
             next(row.walk)
@@ -424,13 +422,12 @@ class Port:
         if row.last_fragment:
             self.record_end(row, conn)
             return
-        if row.body_offset % 4 == 0 or row.header_done:
+        # Once the walk has ended (grid break, must rule, limit or data length),
+        # the rest of the record is skipped and its boundaries count nothing.
+        if row.body_offset % 4 == 0 or row.record != "walk":
             return
-        if row.record == "walk":
-            row.record = "skip"
-            self.top.count(self.number, "ERR")
-        else:
-            raise Ambiguous("fragment boundary off the word grid after a walk ended")
+        row.record = "skip"
+        self.top.count(self.number, "ERR")
 
     def mark_final(self, row):
         # A payload cut in a beat without payload bytes takes last on its
@@ -497,7 +494,6 @@ class Port:
 
     def header_complete(self, row, conn, header):
         row.record = "skip"
-        row.header_done = True
         row.payload_descriptor = None
         row.payload_left = header.length
         row.payload_bytes = 0
