@@ -1044,8 +1044,9 @@ install          Equal IDs on two ports and two connections, slot collisions,
                  misses, WRITEs, installs racing lookups of their slot
 errors           Malformed, truncated, zero-length and maximum-length
                  fragments, lost SMB Direct framing, fragments that end
-                 inside header word 0, and 24 clears while another connection
-                 is inside its payload
+                 inside header word 0, headers broken twice off the word
+                 grid or ahead of a fragment that holds a whole WRITE, and
+                 24 clears while another connection is inside its payload
 backpressure     Long DMA back-pressure on each egress, with a clear behind
                  a stalled segment
 resets           Each reset alone, in mid-traffic and during a memory test, and

@@ -1377,8 +1377,10 @@ module srp_tb;
   //                                   in a later beat or after an ingress
   //                                   pause, beats over 16 bytes, fragments
   //                                   over 1 MiB, fragments ending inside
-  //                                   header word 0, 24 clears while another
-  //                                   connection is inside its payload
+  //                                   header word 0, headers broken twice
+  //                                   off the grid or ahead of a fragment
+  //                                   holding a whole WRITE, 24 clears while
+  //                                   another connection is inside its payload
   //   backpressure      -             long egress stalls, ingress stop, order
   //   resets            R4 R10 R11    first access after each reset, lookups
   //                     C2            31 idle cycles apart in the drain of an

@@ -1918,6 +1918,67 @@ def split_first_word(case, ports, rng):
     case.end()
 
 
+def broken_headers(rng, frame, shift, kind):
+    """A WRITE whose first fragment ends at body offset shift, then a whole WRITE.
+
+    Kind "twice" ends the second fragment off the grid inside the header.
+    Kind "restart" gives the second fragment a whole WRITE from its own
+    first byte, and kind "resume" gives it the WRITE's words from word 1 on,
+    so that a walk that took the new fragment's grid would find a header.
+    The second fragment ends off the grid in every kind.
+    """
+    if frame == FRAME_RPC:
+        def write(size):
+            return nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(size))
+    else:
+        def write(size):
+            return smb2_write_request(rng, rng.getrandbits(20), rng.randbytes(size))
+
+    whole = write(24)
+    if kind == "twice":
+        body = whole
+        pieces = [shift, shift % 4 + 9]
+    elif kind == "restart":
+        body = write(20)[:shift] + whole + rng.randbytes(7)
+        pieces = [shift, len(whole)]
+    else:
+        body = whole[:4] + rng.randbytes(shift - 4) + whole[4:] + rng.randbytes(7)
+        pieces = [shift, len(whole) - 4]
+    assert sum(pieces) % 4 and sum(pieces) < len(body)
+
+    after = write(28)
+    if frame == FRAME_RPC:
+        return rpc_record(body, pieces) + rpc_record(after)
+    return smbd_transfer(body, pieces=pieces) + smbd_transfer(after)
+
+
+def second_grid_breaks(case, ports, rng):
+    """Headers broken off the grid before their data length, each with one error.
+
+    Every phase reads ERR of the ports first, and the ports send once the
+    statuses have returned, so the reads fall between the cases. Port p
+    breaks its record at body offset p, or 4 + p after word 0, and sends the
+    record on one connection of its own followed by a whole WRITE. The
+    segments are the whole stream on the first port, single beats on the
+    second and 37 bytes on the third.
+    """
+    cases = [(0, "twice"), (0, "restart"), (4, "twice"), (4, "restart"), (4, "resume")]
+    for start, kind in cases:
+        for frame in (FRAME_RPC, FRAME_SMBD):
+            case.begin()
+            error_reads(case, ports)
+            for port, size in zip(ports, (None, 16, 37)):
+                case.wait_status(port, len(case.model.statuses))
+                conn = port_connections(rng, 1, used_connections(case, port))[0]
+                stream = broken_headers(rng, frame, start + port, kind)
+                send_stream(case, port, conn, frame, stream, (size or len(stream),))
+            case.end()
+
+    case.begin()
+    error_reads(case, ports)
+    case.end()
+
+
 def clears_beside_open_payload(case, port, rng):
     """Twenty-four clears of unused connections while another is inside its payload.
 
@@ -2017,6 +2078,10 @@ def run_errors():
     late = random.Random(71)
     split_first_word(case, (1, 2, 3), late)
     clears_beside_open_payload(case, 1, late)
+
+    # Headers broken twice off the grid, or broken where the new fragment
+    # holds a whole WRITE on its own grid
+    second_grid_breaks(case, (1, 2, 3), random.Random(72))
 
     case.final_reads()
 
