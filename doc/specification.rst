@@ -1010,6 +1010,36 @@ d8254e4 srp_top,         The DMA engine's ready could not cross the die to
                          port 0's enable, because a path from ing0_conn
                          through the count missed setup by 103.5 ps in trial
                          T10a.
+9f92ced conn_state       A clear took the state of the row last read for
+                         another connection, or the power-up contents of the
+                         read register, so it could close a payload that
+                         never left or leave a cleared payload open (its data
+                         then stalled the payload FIFO, or left before its
+                         descriptor). A clear now reads its own row in the
+                         cycle in which it enters.
+2d199a6 rec_delineator,  A clear passes with a byte count of zero, which
+        field_extractor  reported a record end, and then a cut payload error,
+                         when 1 to 16 bytes of the open fragment remained. A
+                         clear's pass closes no fragment and counts no error.
+178e489 field_extractor  A fragment that ended inside word 0 of a header
+                         counted no error, because the break was judged on
+                         the walk state of the record before.
+55bf9ce rec_delineator,  Descriptor latency reached 16 cycles behind three
+        field_extractor, empty RPC records, and 22 with two-beat segments of
+        srp_port         empty markers between a header and its completing
+                         beat, because each further event of a beat took a
+                         delineator pass that held the beats already
+                         accepted. Every event of a beat is taken in one
+                         pass, the walk end and the grid breaks of records
+                         inside a beat are decided in the delineator, and the
+                         error backlog closes the ingress pins at eight.
+3e93bbb rec_delineator,  A record broken before its first word kept its
+        field_extractor, first-word flag, so a later word of the broken record
+        srp_port         started a walk (an SMB2 WRITE in a later SMB Direct
+                         message of the record gave a descriptor) and a
+                         second off-grid fragment end counted a second error.
+                         A break clears the flag, and the delineator flags a
+                         break before the first word for the error count.
 ======= ================ ======================================================
 
 9. Verification
