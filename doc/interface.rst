@@ -168,10 +168,11 @@ from its first segment after reset or after a clear, and later values of
 ``frame`` on that connection are ignored. Each port accepts one beat a cycle
 for segments of two beats or more. At ``FIELD_SLOTS`` 4 (the parameter of
 srp_port that sets how many header words are parsed a cycle), ready may fall
-for one cycle after a one-beat segment, for one cycle for each fragment start
-in a beat beyond the first, and for one cycle for each fragment whose length
-field and end lie in the same beat. With 2 or 3 slots, header beats take
-further cycles, which add to these. Ready may also fall while the port has
+for one cycle after a one-beat segment. It also falls while eight or more
+errors wait to be counted, which only beats that each hold several broken
+fragments can cause, since ``ERR`` counts one error a cycle. With 2 or 3
+slots, header beats take further cycles, which add to these. Ready may also
+fall while the port has
 four lookups in flight, which happens only when several ports look up in one
 bank at once, and it falls for one cycle after each connection clear. Under
 egress back-pressure ready falls a few beats before the payload FIFO is full,

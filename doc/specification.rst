@@ -78,9 +78,8 @@ during reset and the clear that follows it, and from the start of a memory
 test. Ingress port 0 also stops accepting while four status descriptors wait
 to leave. A port stops accepting while eight or more counted errors wait to
 be signalled, because ``evt_error`` gives one a cycle and a stream of short
-fragments that break the word grid can find more than one a beat. Each such
-error comes with a further fragment start in its beat, for which section 3.1
-lets ready fall.
+fragments that break the word grid can find more than one a beat, as the
+Interface specification, section 3.1, states.
 
 2. Port partition
 =================
