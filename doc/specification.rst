@@ -874,10 +874,13 @@ fakeram_256x128 8         5 mW       40 mW
 All             16                   64 mW
 =============== ========= ========== =========
 
-A partition's memories draw 13 mW and the banks 12 mW. The power analysis adds
-to each SRAM instance its estimate less the instance's Liberty power in the
-same workload, and each SRAM then counts at its estimate. IR figures that
-include the SRAMs are therefore estimates.
+A partition's memories draw 13 mW and the banks 12 mW. The Liberty view of
+either macro gives 2.819 mW at 1.0 GHz from its clock pin (1.345 pJ an edge)
+and its leakage (128.9 uW). The power analysis adds the rest of the estimate
+to each instance (0.181 mW to a fakeram_256x64, 2.181 mW to a
+fakeram_256x128), so each SRAM counts at its estimate plus the small power
+of its other pins. IR figures that include the SRAMs are therefore
+estimates.
 
 6.4 Threshold voltage
 ---------------------

@@ -119,3 +119,13 @@ reason = "The reset bypass that test_mode selects lies in the top's reset_ctrl, 
 what   = "unread_input"
 names  = ["lkp_rsp_entry[62]"]
 reason = "Bit 62 of a table entry is the spare bit, written and returned but never compared (Interface specification, section 5), so the lookup client does not read it."
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Each SRAM counts at the specification's estimate at 1.0 GHz (3 mW for a
+# 256x64, 5 mW for a 256x128). Its Liberty view already gives 2.819 mW,
+# 1.345 pJ on each clock edge and 128.9 uW of leakage, so the rest is added.
+[power]
+macro_mw.fakeram_256x64  = 0.181
+macro_mw.fakeram_256x128 = 2.181

@@ -115,3 +115,12 @@ reason = "the top's scan segments and lockup latches are stitched after global p
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "one DLLx1 lockup latch where each chain leaves the top's clock tree for a partition's"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Each tag bank counts at the specification's estimate of 3 mW at 1.0 GHz.
+# Its Liberty view already gives 2.819 mW, 1.345 pJ on each clock edge and
+# 128.9 uW of leakage, so the rest is added.
+[power]
+macro_mw.fakeram_256x64 = 0.181
