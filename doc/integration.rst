@@ -331,8 +331,8 @@ Setup and hold of paths to and    The SS and FF sessions read the typical view
 from the 16 SRAMs, in every mode  with a 10% derate either way
 The SS and FF timing models       They assume that internal closure, although
                                   their pin arcs end at registers
-Power of both levels and cases    Each SRAM counts at its 3 or 5 mW estimate
-                                  instead of its Liberty power
+Power of both levels and cases    Each SRAM counts at its 3 or 5 mW estimate,
+                                  its Liberty power topped up to it
 IR drop of both levels and cases  It follows the power above
 Memory test at 1.0 GHz            The mbist mode times the engines through the
                                   same typical view
