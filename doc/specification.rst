@@ -1033,8 +1033,9 @@ latency          One port active at a time, the descriptor latency of each
 short_segments   Two-beat and one-beat segments in the patterns A, A, then
                  A, B, A, then A, B, C, A
 misaligned       1,448-byte segments, SMB Direct messages of odd length,
-                 multi-fragment records and SMB2 messages over several SMB
-                 Direct messages
+                 multi-fragment records, SMB2 messages over several SMB
+                 Direct messages, and beats with several fragment starts
+                 after a marker in lane 0
 configuration    Register access, the per-connection clear and reuse of the
                  index, status during port 0 payload traffic, 24 clears
                  straight after reset, clears that cut a payload 1 to 17

@@ -1186,6 +1186,41 @@ def wide_offset_writes(case, port, conn):
         send_stream(case, port, conn, FRAME_SMBD, stream, (1448,))
 
 
+def lane_zero_events(case, port, conn, rng):
+    """Fragment starts that follow an RPC marker ending in lane 0.
+
+    Records of 0 to 10 bytes, even lengths only, put the next marker's end
+    at lanes 4 to 14 of the same beat. After an empty fragment the next
+    marker ends in lane 4, where it opens a WRITE call whose length modulo
+    32 is 0, 4 or 8, continues an open payload for 40 or 68 more bytes, or
+    ends the record 8 to 11 bytes on, inside a 200-byte payload. A whole
+    WRITE call follows every case in its segment.
+    """
+    def write(size):
+        return nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(size), 28, b"", 32)
+
+    for length in (0, 2, 4, 6, 8, 10):
+        case.segment(port, conn, FRAME_RPC,
+                     rpc_filler(rng, 45) + rpc_record(rng.randbytes(length)) + rpc_record(write(24)))
+
+    for size in (4, 8, 12, 36, 40, 44):
+        call = write(size)
+        assert len(call) % 32 <= 8
+        case.segment(port, conn, FRAME_RPC,
+                     rpc_filler(rng, 45) + be32(1 << 31) + rpc_record(call) + rpc_record(write(24)))
+
+    # The first fragment ends 20 bytes into the payload
+    head = len(write(0)) + 20
+    for size, rest in ((60, None), (87, None), (200, 8), (200, 9), (200, 10), (200, 11)):
+        call = write(size)
+        if rest is None:
+            rest = len(call) - head
+            assert rest >= 32 and rest % 32 <= 11
+        body = call[:head + rest]
+        stream = rpc_filler(rng, 32 + (-(head + 7)) % 16) + rpc_record(body, [head, 0, rest])
+        case.segment(port, conn, FRAME_RPC, stream + rpc_record(write(24)))
+
+
 def run_misaligned():
     case = Case("misaligned", 4)
     plans = []
@@ -1248,6 +1283,16 @@ def run_misaligned():
     case.begin()
     for port in range(4):
         xid_split_sweep(case, port, port_connections(sweep, 3, used_connections(case, port)), sweep)
+    case.end()
+
+    # Several fragment starts in a beat after a marker in lane 0
+    # The phase draws from its own generator to leave the others' traffic as
+    # it was.
+    chains = random.Random(41)
+    case.begin()
+    for port in range(4):
+        conn = port_connections(chains, 1, used_connections(case, port))[0]
+        lane_zero_events(case, port, conn, chains)
     case.end()
 
     case.final_reads()
