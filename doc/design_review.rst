@@ -269,6 +269,10 @@ port 18 bit 10 of the kept hold flags stuck at 0 in  The input matters only in a
         payload_fifo's entry_held                    where either no hold runs or the running one ends.
                                                      Proved (tasks field_extractor, payload_select,
                                                      payload_fifo).
+port 22 bit 0 of the value from lanes 0 to 14 stuck  That value is used only in a cycle with an event in
+        at 0 in the remain_reload OR of lane 15      lane 15, and the remainder loop picks at most one
+        (rec_delineator)                             lane, so it is zero then. Proved (task
+                                                     rec_delineator).
 port102 lane_second for lane 13 stuck at 0 in        A second marker after an event in lane 13 needs a
         rec_delineator                               beat of 18 bytes or more, which the interface leaves
                                                      undefined. Proved for beats of 16 bytes or less
@@ -315,6 +319,13 @@ lanes 0 to 11, and the bench catches the flag stuck at 0 in each of those
 lanes (misaligned run, which sends second markers after events in lanes 0
 to 3 and after odd fragments). Stuck at 0 in lanes 12 to 15 it passes every
 run.
+
+The partition's mutant run on the one-pass delineator (RTL of commit
+db7249c) left four survivors. Mutant 3 (bit 0 of lane 0's marker stuck at 1
+in its compare for lane 7) and mutant 106 (``!lane_new_far`` inverted in
+lane_ends of lane 4) are now caught by the misaligned run's phase of fragment
+starts after a marker in lane 0. Mutants 18 and 22 are the rows port 18 and
+port 22 above.
 
 5. Egress register slices
 =========================

@@ -136,7 +136,8 @@ endmodule
 // ============================================================================
 
 // An event in lane 13 needs 14 bytes, which leave at most 2 after it in a
-// beat of 16, too few for a second marker.
+// beat of 16, too few for a second marker. The remainder loop picks at most
+// one lane, so each lane's OR into remain_reload starts from zero.
 module rec_delineator_props
   import srp_port_pkg::*;
 (
@@ -147,6 +148,7 @@ module rec_delineator_props
   input logic [4:0]  s2_count,
   input logic [79:0] s2_after,
   input logic [15:0] event_hit,
+  input logic [15:0] loop_hit,
   input logic        lane_second [LANES],
   input logic        pend_set,
   input logic        pend_valid
@@ -173,6 +175,7 @@ module rec_delineator_props
   always @(posedge clk) begin
     if (started) begin
       assert (!(event_hit[13] && lane_second[13]));
+      assert ((loop_hit & (loop_hit - 16'd1)) == 16'd0);
       assert (!pend_set || (s2_valid && !hold));
       if (rst_n) begin
         assert (!pend_valid || set_before);
