@@ -443,3 +443,51 @@ from deadlock (the DMA engine accepts descriptors without waiting for
 data), one beat per cycle, the latency of 13 cycles against 15, reset
 between two edges, test mode, the memory test's drain, scan balance, the
 column width and die size, and the top's cell count against its limit.
+
+6. Parse faults after the freeze
+================================
+
+Concrete cases worked through the partition's RTL after the freeze found
+the faults F1 to F4, and the test written for F3 found F5 in the mend. F6
+follows from the fix of F4. Each fix has a testbench case that fails
+without it. The table gives each finding and its fix.
+
+==== ==================================== ======== ==================================== ================
+ID   Case                                 Severity Fix, or reason for none              Covered by
+==== ==================================== ======== ==================================== ================
+F1   A clear took the state of the row    high     A clear reads its own row in the     configuration
+     last read for another connection,             cycle in which it enters, with the   (clears beside
+     or the read register's power-up               write buffer held, so every unit of  an open payload,
+     contents. It closed a payload that            its pass sees that connection's      24 clears after
+     never left (the payload FIFO then             state.                               reset), errors
+     stalled the port), or left a                                                       (24 clears)
+     cleared payload open, so that the
+     next payload left before its
+     descriptor.
+F2   A clear passes with no bytes, so     medium   A clear's pass closes no fragment    configuration
+     the delineator's last lane wrapped            and counts no error of any kind.     (cuts of 1 to 17
+     to 15 and a cut with 1 to 16 bytes                                                 bytes)
+     left counted an error.
+F3   A fragment ending inside word 0 of   low      The delineator flags a break before  errors (k = 1 to
+     a header counted no error, since              the record's first word, and the     3, RPC and SMB
+     the break was judged on the walk              extractor counts it from that flag.  Direct)
+     state of the record before.
+F4   Descriptor latency reached 16        high     Every event of a beat is taken in    latency (three
+     cycles behind three empty RPC                 one pass. Only the first depends on  empty records,
+     records, and 22 with two-beat                 the remainder, and the later ones    4-byte
+     segments of empty markers between             follow from the beat's own bytes.    fragments)
+     a header and its completing beat,
+     because each further event of a
+     beat stalled the beats already
+     accepted.
+F5   A record broken before its first     high     A break clears the record's          errors (headers
+     word kept its first-word flag, so             first-word flag, so the rest of the  broken twice and
+     a later word of it started a new              record is skipped.                   ahead of a whole
+     walk (a descriptor for an SMB2                                                     WRITE)
+     WRITE inside a broken record) and
+     a second off-grid end counted a
+     second error.
+F6   With F4's fix one pass can find up   low      The ingress pins close while eight   Not covered by a
+     to six errors, more than the one a            or more errors wait (Interface       bench run
+     cycle that evt_error carries.                 specification, section 3.1).
+==== ==================================== ======== ==================================== ================
