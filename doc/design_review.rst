@@ -487,7 +487,9 @@ F5   A record broken before its first     high     A break clears the record's  
      WRITE inside a broken record) and
      a second off-grid end counted a
      second error.
-F6   With F4's fix one pass can find up   low      The ingress pins close while eight   Not covered by a
-     to six errors, more than the one a            or more errors wait (Interface       bench run
-     cycle that evt_error carries.                 specification, section 3.1).
+F6   With F4's fix one pass can find up   low      The ingress pins close while eight   errors (records
+     to six errors, more than the one a            or more errors wait (Interface       broken off the
+     cycle that evt_error carries.                 specification, section 3.1).         grid, up to two
+                                                                                        a beat, on four
+                                                                                        ports)
 ==== ==================================== ======== ==================================== ================

@@ -1078,8 +1078,10 @@ install          Equal IDs on two ports and two connections, slot collisions,
 errors           Malformed, truncated, zero-length and maximum-length
                  fragments, lost SMB Direct framing, fragments that end
                  inside header word 0, headers broken twice off the word
-                 grid or ahead of a fragment that holds a whole WRITE, and
-                 24 clears while another connection is inside its payload
+                 grid or ahead of a fragment that holds a whole WRITE, 24
+                 clears while another connection is inside its payload, and
+                 on every port about 300 beats of short records broken off
+                 the word grid, up to two a beat, which outrun ERR
 backpressure     Long DMA back-pressure on each egress, with a clear behind
                  a stalled segment
 resets           Each reset alone, in mid-traffic and during a memory test, and

@@ -247,6 +247,7 @@ class BeatFacts:
     def __init__(self):
         self.fragment_starts = 0
         self.length_and_end = False
+        self.errors = 0
 
     def allows_stall(self):
         return self.fragment_starts > 1 or self.length_and_end
@@ -583,6 +584,8 @@ class Top:
         self.counters = [[0] * len(COUNTER_NAMES) for _ in range(4)]
 
     def count(self, port, name):
+        if name == "ERR":
+            self.ports[port].beat_facts.errors += 1
         index = COUNTER_NAMES.index(name)
         self.counters[port][index] = (self.counters[port][index] + 1) & MASK32
 

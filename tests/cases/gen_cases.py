@@ -2052,6 +2052,138 @@ def clears_beside_open_payload(case, port, rng):
     case.end()
 
 
+def rpc_fragments(body, sizes):
+    """An RPC record in fragments of exactly the given sizes, the last closing it."""
+    assert sum(sizes) == len(body)
+    out = bytearray()
+    position = 0
+    for number, size in enumerate(sizes):
+        last = number == len(sizes) - 1
+        out += be32((1 << 31 if last else 0) | size) + body[position:position + size]
+        position += size
+    return bytes(out)
+
+
+GRID_BREAK_MIX   = {"inside": 240, "multi": 30, "on_grid": 10, "reply": 8, "limit": 4,
+                    "ended": 4, "cut": 3}
+GRID_BREAK_DENSE = {"inside": 230, "multi": 50}
+
+
+def grid_break_record(rng, kind):
+    """One RPC record for a dense error stream, and the errors that it counts.
+
+    Kinds "inside", "multi", "on_grid" and "reply" break the header grid with
+    a non-last fragment of a few bytes, so the record is short enough to sit
+    beside another in one beat. The other kinds mix in a limit error, a cut
+    payload and a walk ended by a must rule, after which an off-grid
+    fragment end counts nothing.
+    """
+    def call(size=40, **fields):
+        return nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(size), header_fields=fields)
+
+    def small():
+        return rng.randrange(1, 4)
+
+    if kind == "inside":
+        sizes = [small(), rng.randrange(0, 2)]
+        return rpc_fragments(call()[:sum(sizes)], sizes), 1
+    if kind == "multi":
+        sizes = [rng.choice((1, 2, 3, 5, 6, 7))]
+        sizes += [rng.randrange(0, 4) for _ in range(rng.randrange(1, 3))]
+        sizes.append(rng.randrange(0, 2))
+        return rpc_fragments(call()[:sum(sizes)], sizes), 1
+    if kind == "on_grid":
+        sizes = [4 * rng.randrange(1, 4), small(), rng.randrange(0, 4)]
+        return rpc_fragments(call()[:sum(sizes)], sizes), 1
+    if kind == "reply":
+        reply = nfs_read_reply(rng, rng.getrandbits(32), rng.randbytes(40), rng.randbytes(8))
+        sizes = [rng.choice((2, 5, 7, 10, 13, 15)), small(), rng.randrange(0, 4)]
+        return rpc_fragments(reply[:sum(sizes)], sizes), 1
+    if kind == "limit":
+        body = nfs_write_call(rng, rng.getrandbits(32), b"", cred_length=401)
+        sizes = [32, small(), rng.randrange(0, 4)]
+        return rpc_fragments(body[:sum(sizes)], sizes), 1
+    if kind == "ended":
+        sizes = [13, small(), rng.randrange(0, 4)]
+        return rpc_fragments(call(rpcvers=3)[:sum(sizes)], sizes), 0
+    body = call(size=40)
+    kept = len(body) - 40 + rng.randrange(1, 12)
+    return rpc_fragments(body[:kept], [kept, 0]), 1
+
+
+def grid_break_stream(rng, counts):
+    """The records of counts in a random order, with the errors that they count."""
+    kinds = [kind for kind, count in counts.items() for _ in range(count)]
+    rng.shuffle(kinds)
+    out = bytearray()
+    errors = 0
+    for kind in kinds:
+        record, counted = grid_break_record(rng, kind)
+        out += record
+        errors += counted
+    return bytes(out), errors
+
+
+def error_backlog_peak(case, port, first):
+    """Errors left waiting if beats arrived one a cycle and one error left a cycle."""
+    waiting = 0
+    peak = 0
+    for facts in case.model.ports[port].facts[first:]:
+        waiting = max(0, waiting + facts.errors - 1)
+        peak = max(peak, waiting)
+    return peak
+
+
+def error_backlog(case, rng):
+    """Sustained streams of grid-breaking records, more errors than one a cycle.
+
+    Each port reads the ERR counters first and sends once the statuses are
+    back. One connection per port sends 280 to 300 short RPC records (3,600
+    to 4,600 bytes), most of them broken off the word grid by a non-last
+    fragment of a few bytes, so beats hold up to two breaks and the errors
+    outrun the one a cycle that ERR counts. A whole WRITE call follows on
+    that connection and another on a fresh connection. Ports 0 and 1 send
+    the stream as one segment, port 2 in 256-byte segments between 32-byte
+    segments of a second connection that carries WRITE calls, and port 3 in
+    segments of 37 to 256 bytes back to back.
+    """
+    case.begin()
+    error_reads(case, range(4))
+    for port in range(4):
+        case.wait_status(port, len(case.model.statuses))
+        conn, other, spare = port_connections(rng, 3, used_connections(case, port))
+        stream, errors = grid_break_stream(rng, GRID_BREAK_MIX if port == 0 else GRID_BREAK_DENSE)
+        stream += rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(60)))
+        before = case.model.counters[port][COUNTER_NAMES.index("ERR")]
+        first = case.model.ports[port].beats
+        if port in (0, 1):
+            case.segment(port, conn, FRAME_RPC, stream)
+        elif port == 2:
+            writes = b"".join(rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(size)))
+                              for size in (24, 61, 100, 8, 200, 33, 48, 17))
+            rounds = (len(stream) + 255) // 256
+            assert len(writes) > 32 * rounds
+            for number in range(rounds):
+                case.segment(port, conn, FRAME_RPC, stream[256 * number:256 * number + 256])
+                case.segment(port, other, FRAME_RPC, writes[32 * number:32 * number + 32])
+            send_stream(case, port, other, FRAME_RPC, writes[32 * rounds:], (32,))
+        else:
+            send_stream(case, port, conn, FRAME_RPC, stream, (37, 48, 100, 256))
+        case.segment(port, spare, FRAME_RPC,
+                     rpc_record(nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(44))))
+
+        # Every record counts what its kind says, and the errors outrun ERR
+        counted = case.model.counters[port][COUNTER_NAMES.index("ERR")] - before
+        assert counted == errors, "port %d: model counts %d errors of %d" % (port, counted, errors)
+        peak = error_backlog_peak(case, port, first)
+        assert peak >= 16, "port %d: backlog would reach only %d" % (port, peak)
+    case.end()
+
+    case.begin()
+    error_reads(case, range(4))
+    case.end()
+
+
 LOST_CONNECTIONS = (10, 11, 12, 13, 15, 24)
 
 
@@ -2127,6 +2259,9 @@ def run_errors():
     # Headers broken twice off the grid, or broken where the new fragment
     # holds a whole WRITE on its own grid
     second_grid_breaks(case, (1, 2, 3), random.Random(72))
+
+    # More grid breaks than ERR counts, with whole WRITEs behind them
+    error_backlog(case, random.Random(73))
 
     case.final_reads()
 
