@@ -537,9 +537,14 @@ module field_extractor
 
   walk_state_t walk_next;
   logic        walk_active_end;
+  logic        walk_ended_start;
+
+  // An early break is judged on the walk ahead of the beat, since the broken
+  // record has no word in it, and counts only while that walk is live.
+  assign walk_ended_start = walk_start.pos == POS_DONE;
 
   // Further passes are needed only while a header is being walked
-  assign last_pass = final_pass || (walk_start.pos == POS_DONE && s3_first == 4'd0);
+  assign last_pass = final_pass || (walk_ended_start && s3_first == 4'd0);
   assign hold      = s3_valid & ~last_pass;
 
   // The target of a finished walk is never read, so it is left as formed
@@ -745,7 +750,7 @@ module field_extractor
     s4_body        <= s3_body;
     s4_rec_end     <= s3_rec_end;
     s4_break       <= s3_break & (walk_active_end | s3_unstarted);
-    s4_early       <= s3_early;
+    s4_early       <= s3_early & (~walk_ended_start | s3_unstarted);
     s4_unstarted   <= s3_unstarted;
     s4_breaks      <= s3_breaks;
     s4_lost        <= s3_lost;

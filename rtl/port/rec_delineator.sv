@@ -814,8 +814,9 @@ module rec_delineator
   assign break_early   = old_broken & any_new;
   // A break ends the record's parse, so its first word never comes. The
   // extractor counts a break before that word from this flag, since the walk
-  // state it holds then is the record before's.
-  assign break_unstarted = old_broken & state.rec_start;
+  // state it holds then is the record before's. A first word that arrives in
+  // this beat, ahead of the break, starts the record's own walk.
+  assign break_unstarted = old_broken & state.rec_start & ~any_old;
   assign record_errors = breaks_found;
 
   // ==========================================================================
