@@ -449,8 +449,9 @@ column width and die size, and the top's cell count against its limit.
 
 Concrete cases worked through the partition's RTL after the freeze found
 the faults F1 to F4, and the test written for F3 found F5 in the mend. F6
-follows from the fix of F4. Each fix has a testbench case that fails
-without it. The table gives each finding and its fix.
+follows from the fix of F4, and its test found F7 and F8. Each fix has a
+testbench case that fails without it. The table gives each finding and its
+fix.
 
 ==== ==================================== ======== ==================================== ================
 ID   Case                                 Severity Fix, or reason for none              Covered by
@@ -492,4 +493,12 @@ F6   With F4's fix one pass can find up   low      The ingress pins close while 
      cycle that evt_error carries.                 specification, section 3.1).         grid, up to two
                                                                                         a beat, on four
                                                                                         ports)
+F7   A record's first word straddling     medium   A break counts from the first-word   errors (records
+     two beats, whose walk a must rule             flag only when no word of the        broken off the
+     then ended, counted an error for a            record came ahead of it in the       grid)
+     later off-grid fragment end.                  beat.
+F8   A broken record's marker straddling  medium   An early break beside a new          errors (records
+     two beats made the early-break path           record's words counts only while     broken off the
+     count an error for the next record,           the walk ahead of the beat is live.  grid)
+     whose words followed in that beat.
 ==== ==================================== ======== ==================================== ================

@@ -1042,6 +1042,13 @@ d8254e4 srp_top,         The DMA engine's ready could not cross the die to
                          second off-grid fragment end counted a second error.
                          A break clears the flag, and the delineator flags a
                          break before the first word for the error count.
+e29b751 rec_delineator,  A stream of records broken off the word grid counted
+        field_extractor  two errors too many on each port: a break after a
+                         first word that straddled two beats, and an early
+                         break beside a new record's words after the broken
+                         record's walk had ended. The first-word flag counts
+                         only with no word of the record ahead of the break,
+                         and an early break only while the walk is live.
 ======= ================ ======================================================
 
 9. Verification
