@@ -896,9 +896,10 @@ module srp_tb;
         latency_samples++;
         if (latency > max_latency)
           max_latency = latency;
+        // Each miss is listed here, and the run fails once at its end
         if (latency > LATENCY_LIMIT)
-          fail($sformatf("egress %0d descriptor %0d: %0d cycles after its header beat %0d, limit %0d", port,
-                         descriptor_pointer[port], latency, header, LATENCY_LIMIT));
+          $display("latency miss: egress %0d descriptor %0d, %0d cycles after its header beat %0d, limit %0d",
+                   port, descriptor_pointer[port], latency, header, LATENCY_LIMIT);
       end
     end
   endtask

@@ -540,8 +540,26 @@ module field_extractor
   logic        walk_ended_start;
 
   // An early break is judged on the walk ahead of the beat, since the broken
-  // record has no word in it, and counts only while that walk is live.
+  // record has no word in it, and counts only while that walk is live. A
+  // beat of more words than slots takes several passes, and the walk ahead
+  // of it is then the one that its first pass found.
+  logic early_walk_live;
+
   assign walk_ended_start = walk_start.pos == POS_DONE;
+
+  if (Passes > 1) begin : g_passes
+    logic beat_walk_live;
+
+    always_ff @(posedge clk) begin
+      if (s3_valid && walk_pass == 2'd0) begin
+        beat_walk_live <= ~walk_ended_start;
+      end
+    end
+
+    assign early_walk_live = (walk_pass == 2'd0) ? ~walk_ended_start : beat_walk_live;
+  end else begin : g_one_pass
+    assign early_walk_live = ~walk_ended_start;
+  end
 
   // Further passes are needed only while a header is being walked
   assign last_pass = final_pass || (walk_ended_start && s3_first == 4'd0);
@@ -750,7 +768,7 @@ module field_extractor
     s4_body        <= s3_body;
     s4_rec_end     <= s3_rec_end;
     s4_break       <= s3_break & (walk_active_end | s3_unstarted);
-    s4_early       <= s3_early & (~walk_ended_start | s3_unstarted);
+    s4_early       <= s3_early & (early_walk_live | s3_unstarted);
     s4_unstarted   <= s3_unstarted;
     s4_breaks      <= s3_breaks;
     s4_lost        <= s3_lost;
