@@ -1049,6 +1049,11 @@ e29b751 rec_delineator,  A stream of records broken off the word grid counted
                          record's walk had ended. The first-word flag counts
                          only with no word of the record ahead of the break,
                          and an early break only while the walk is live.
+6a9fde4 field_extractor  At FIELD_SLOTS 3 an early break was judged on the
+                         walk that the beat's first pass had left, and the
+                         same stream counted one error too many. The walk
+                         ahead of the beat is kept from its first pass. The
+                         logic at four slots is unchanged.
 ======= ================ ======================================================
 
 9. Verification
