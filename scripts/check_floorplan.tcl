@@ -14,8 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 set notes {}
 
-proc fail {text} {
-  lappend ::failures $text
+# A failure may name the key of its row in signoff/pending
+proc fail {text {key ""}} {
+  lappend ::failures [list $text $key]
 }
 
 proc um {value} {
@@ -111,7 +112,7 @@ if {[dict exists $target utilization]} {
   }
   if {$measured < $lowest || $measured > $highest} {
     fail [format "utilization %.1f%% lies outside %.1f%% to %.1f%%" \
-      [expr {100 * $measured}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+      [expr {100 * $measured}] [expr {100 * $lowest}] [expr {100 * $highest}]] ${design}_utilization
   }
   lappend notes [format "utilization %.1f%%, accepted %.1f%% to %.1f%%" \
     [expr {100 * $measured}] [expr {100 * $lowest}] [expr {100 * $highest}]]
@@ -564,13 +565,47 @@ if {[dict exists $target scan_chains]} {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+# A miss whose key has a row in signoff/pending is reported as open, as
+# signoff treats its own listed misses, so that work can land with it. A
+# row whose check no longer fails is itself a failure, since it is stale.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending_keys {}
+set stream [open $pending_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^(\S+)\s} $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $stream
+
+set failed_keys {}
+set open_misses {}
+set hard_failures {}
+foreach failure $failures {
+  lassign $failure text key
+  lappend failed_keys $key
+  if {$key ne "" && $key in $pending_keys} {
+    lappend open_misses "$text (listed in $pending_file as $key)"
+  } else {
+    lappend hard_failures $text
+  }
+}
+foreach key [list ${design}_utilization] {
+  if {$key in $pending_keys && $key ni $failed_keys} {
+    lappend hard_failures "$pending_file lists $key, but the check finds no miss"
+  }
+}
+
 foreach note $notes {
   puts "NOTE $note"
 }
-foreach failure $failures {
+foreach miss $open_misses {
+  puts "OPEN $miss"
+}
+foreach failure $hard_failures {
   puts "FAIL $failure"
 }
-if {[llength $failures]} {
-  error "check_floorplan: [llength $failures] check(s) failed on $::env(CHECK_DATABASE)"
+if {[llength $hard_failures]} {
+  error "check_floorplan: [llength $hard_failures] check(s) failed on $::env(CHECK_DATABASE)"
 }
-puts "PASS check_floorplan on $::env(CHECK_DATABASE)"
+puts "PASS check_floorplan on $::env(CHECK_DATABASE), [llength $open_misses] listed miss(es) open"
