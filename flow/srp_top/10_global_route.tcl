@@ -162,23 +162,24 @@ global_route -start_incremental -allow_congestion -resistance_aware -congestion_
 # faults unless it has been set up in this session.
 detailed_placement
 
-set south_registers [tree_registers clk_south_root]
-set gap [south_gap]
-set route_stages [expr {int(abs($gap) / $stage_delay + 0.5)}]
-set heads [split_heads clk_register_split {^clk_south_(feed_[0-9]+|root)$}]
-set early_head [dict get $heads [expr {$gap > 0 ? "other" : "side"}]]
-puts [format "South tree %+.1f ps from the column after global route, %d stages of %.1f ps at %s" \
-  $gap $route_stages $stage_delay $early_head]
-insert_route_delays $early_head $route_stages clk_south_route_delay
-estimate_parasitics -global_routing
+# Delay stages in front of the early side of a split, where gap is the
+# side's arrival less the other's in ps
+proc level_split {label split pattern gap prefix} {
+  global stage_delay
+  set stages [expr {int(abs($gap) / $stage_delay + 0.5)}]
+  set heads [split_heads $split $pattern]
+  set early_head [dict get $heads [expr {$gap > 0 ? "other" : "side"}]]
+  puts [format "%s %+.1f ps after global route, %d stages of %.1f ps at %s" \
+    $label $gap $stages $stage_delay $early_head]
+  insert_route_delays $early_head $stages $prefix
+}
 
-set gap [clock_gap]
-set route_stages [expr {int(abs($gap) / $stage_delay + 0.5)}]
-set heads [split_heads clk_split {^clk_partition_root$}]
-set early_head [dict get $heads [expr {$gap > 0 ? "side" : "other"}]]
-puts [format "Top %+.1f ps from the partitions after global route, %d stages of %.1f ps at %s" \
-  $gap $route_stages $stage_delay $early_head]
-insert_route_delays $early_head $route_stages clk_route_delay
+set south_registers [tree_registers clk_south_root]
+level_split "South tree against the column" clk_register_split {^clk_south_(feed_[0-9]+|root)$} \
+  [south_gap] clk_south_route_delay
+estimate_parasitics -global_routing
+level_split "Partitions against the top" clk_split {^clk_partition_root$} \
+  [expr {-[clock_gap]}] clk_route_delay
 
 # ----------------------------------------------------------------------------
 # Repair
