@@ -101,11 +101,10 @@ set_output_delay {*}$tap_outside -min 0    [get_ports tdo]
 # ----------------------------------------------------------------------------
 
 # With test_mode high, rst_n passes the synchroniser to the registered
-# resets and the interface gates, and a pattern sets it at a capture pulse
-# like any other input, so it is timed against clk, hold included. It may
-# change at the registers' mean clock arrival.
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# resets and the interface gates, and a pattern sets it like any other
+# input, so it is timed against clk with the scan pins' 40%, hold included.
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0   [get_ports rst_n]
 
 # The memory-test start crosses from tck to clk through a synchroniser, and
 # done and fail return to tck, loaded on the synchronised edge of done. Each

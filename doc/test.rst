@@ -146,9 +146,8 @@ synchroniser, so the tester controls the reset directly. rst_n then gates
 every ready and valid at the pins without a clock edge, and it is the D input
 of the registered resets, one for each partition, one for each egress slice
 and one for the top's own logic. In shift and capture modes rst_n is timed
-against clk like a scan or functional input, setup and hold. In shift mode
-it may change up to 40% of the period after the clock edge, and in capture
-mode at the registers' mean clock arrival.
+against clk like a scan or functional input, setup and hold, and it may
+change up to 40% of the clock period after the clock edge.
 
 The registered resets are scan flip-flops on the top's chains, so in capture
 the logic behind them sees the reset that the pattern loaded, and a low rst_n

@@ -50,6 +50,13 @@ modes      = ["func", "capture", "mbist"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# In the test modes rst_n passes the synchroniser to D pins and gates, and
+# the tester drives it with the scan pins' 40% of the period.
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
