@@ -10,7 +10,7 @@ T17: crossing band levels chosen by their reach
 Trial T17 took the top from synthesis through its global route stage in a
 scratch checkout of commit 9d91b8b's flow, at four threads, on partition
 views written from a rebuild of commit 257809d's partition (the machine had
-been replaced, and the new partition RTL of this session was not laid out
+been replaced, and the partition RTL of 6a9fde4 was not laid out
 yet). The change did not improve setup, so the flow went back to REL2's
 band in 6ce4c7e, and only the route stage's level_split proc was kept.
 
