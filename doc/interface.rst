@@ -576,9 +576,10 @@ status and every later one until ``rst_n``.
 
 ``rst_n`` resets every clk register. It is asserted asynchronously and
 released through a two-stage synchroniser. No transfer takes place on any
-ingress, install or egress port at a rising edge of clk at which rst_n is
-low, because the top gates every ready and valid with the asynchronously
-asserted reset. After release
+ingress, install or egress port at a rising edge of clk that comes one clk
+period or more after rst_n falls, because the top gates every ready and
+valid with the asynchronously asserted reset, whose path to the gates is
+bounded to one period. After release
 each partition clears its 256 rows and the top clears the table, and every
 ready rises within 300 cycles. A payload cut by reset is abandoned. ``rst_n``
 aborts a running memory test, leaves the TAP as it is, and keeps
