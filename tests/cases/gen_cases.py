@@ -2052,18 +2052,6 @@ def clears_beside_open_payload(case, port, rng):
     case.end()
 
 
-def rpc_fragments(body, sizes):
-    """An RPC record in fragments of exactly the given sizes, the last closing it."""
-    assert sum(sizes) == len(body)
-    out = bytearray()
-    position = 0
-    for number, size in enumerate(sizes):
-        last = number == len(sizes) - 1
-        out += be32((1 << 31 if last else 0) | size) + body[position:position + size]
-        position += size
-    return bytes(out)
-
-
 GRID_BREAK_MIX   = {"inside": 240, "multi": 30, "on_grid": 10, "reply": 8, "limit": 4,
                     "ended": 4, "cut": 3}
 GRID_BREAK_DENSE = {"inside": 230, "multi": 50}
@@ -2086,29 +2074,29 @@ def grid_break_record(rng, kind):
 
     if kind == "inside":
         sizes = [small(), rng.randrange(0, 2)]
-        return rpc_fragments(call()[:sum(sizes)], sizes), 1
+        return rpc_record(call()[:sum(sizes)], sizes), 1
     if kind == "multi":
         sizes = [rng.choice((1, 2, 3, 5, 6, 7))]
         sizes += [rng.randrange(0, 4) for _ in range(rng.randrange(1, 3))]
         sizes.append(rng.randrange(0, 2))
-        return rpc_fragments(call()[:sum(sizes)], sizes), 1
+        return rpc_record(call()[:sum(sizes)], sizes), 1
     if kind == "on_grid":
         sizes = [4 * rng.randrange(1, 4), small(), rng.randrange(0, 4)]
-        return rpc_fragments(call()[:sum(sizes)], sizes), 1
+        return rpc_record(call()[:sum(sizes)], sizes), 1
     if kind == "reply":
         reply = nfs_read_reply(rng, rng.getrandbits(32), rng.randbytes(40), rng.randbytes(8))
         sizes = [rng.choice((2, 5, 7, 10, 13, 15)), small(), rng.randrange(0, 4)]
-        return rpc_fragments(reply[:sum(sizes)], sizes), 1
+        return rpc_record(reply[:sum(sizes)], sizes), 1
     if kind == "limit":
         body = nfs_write_call(rng, rng.getrandbits(32), b"", cred_length=401)
         sizes = [32, small(), rng.randrange(0, 4)]
-        return rpc_fragments(body[:sum(sizes)], sizes), 1
+        return rpc_record(body[:sum(sizes)], sizes), 1
     if kind == "ended":
         sizes = [13, small(), rng.randrange(0, 4)]
-        return rpc_fragments(call(rpcvers=3)[:sum(sizes)], sizes), 0
+        return rpc_record(call(rpcvers=3)[:sum(sizes)], sizes), 0
     body = call(size=40)
     kept = len(body) - 40 + rng.randrange(1, 12)
-    return rpc_fragments(body[:kept], [kept, 0]), 1
+    return rpc_record(body[:kept], [kept, 0]), 1
 
 
 def grid_break_stream(rng, counts):
