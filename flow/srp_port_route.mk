@@ -13,7 +13,7 @@ PORT_PLACE_CORES := $(NUM_CORES)
 NUM_CORES        := $(PORT_ROUTE_CORES)
 
 $(eval $(call port_stage,4_1_cts,$(PORT_BUILD)/3_3_detail_place.odb,4_1_cts,flow/common/clock_feed.tcl))
-$(eval $(call port_stage,5_1_global_route,$(PORT_BUILD)/4_1_cts.odb,5_1_global_route))
+$(eval $(call port_stage,5_1_global_route,$(PORT_BUILD)/4_1_cts.odb,5_1_global_route,flow/common/register_vt.tcl))
 $(eval $(call port_stage,5_2_detail_route,$(PORT_BUILD)/5_1_global_route.odb,5_2_detail_route))
 
 # ----------------------------------------------------------------------------
@@ -21,7 +21,7 @@ $(eval $(call port_stage,5_2_detail_route,$(PORT_BUILD)/5_1_global_route.odb,5_2
 # ----------------------------------------------------------------------------
 # Setup is repaired on extracted parasitics by threshold-voltage swaps
 # alone, so that every routed wire is kept.
-$(eval $(call port_stage,5_3_eco,$(PORT_BUILD)/5_2_detail_route.odb,5_3_eco,flow/common/routed.tcl flow/common/vt_swap_apply.tcl))
+$(eval $(call port_stage,5_3_eco,$(PORT_BUILD)/5_2_detail_route.odb,5_3_eco,flow/common/routed.tcl flow/common/vt_swap_apply.tcl flow/common/register_vt.tcl))
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common/stage.tcl
 source flow/srp_port/settings.tcl
+source flow/common/register_vt.tcl
 set ::clock_tree_built 1
 open_stage 4_1_cts.odb
 
@@ -67,6 +68,11 @@ free_test_inputs
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 hold_test_inputs
+# The registers at the heads of failing paths go to SLVT first, since the
+# resizer leaves scan cells alone. The hold repair below buffers the paths
+# that the faster registers make too short.
+swap_launch_registers $setup_margin
+
 # Setup repair takes the worst quarter of the failing endpoints, for at
 # most 1,000 steps. The worst path alone left 564 endpoints failing and a
 # TNS of -8.6 ns (run P6). All of them, 1,980 in run P17, took 2.5 s a step

@@ -3,10 +3,13 @@
 # ============================================================================
 source flow/common/stage.tcl
 source flow/common/routed.tcl
+source flow/common/register_vt.tcl
 set ::clock_tree_built 1
 open_stage 5_2_detail_route.odb
 
 # Routing again moved the remainder-loop paths by tens of picoseconds against
 # their repaired estimate (run P8: -3.9 ps estimated, -78.9 ps routed), so
-# the routed wires are kept and only threshold voltages change.
-routed_threshold_eco 5_2_detail_route 5_3_eco 5
+# the routed wires are kept and only threshold voltages change. Registers
+# change too, but only where each keeps 5 ps of hold slack, since no hold
+# repair follows.
+routed_threshold_eco 5_2_detail_route 5_3_eco 5 5
