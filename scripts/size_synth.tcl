@@ -14,13 +14,14 @@ set synth_args [env_var_or_empty SYNTH_ARGS]
 synth -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
 
 # Unused outputs and constant ports are removed across unit boundaries, as
-# flattening would. field_extractor is left out because ABC's mapper crashes
-# (signal 11 in map) on it once its ports have been trimmed.
-set hier_modules "* field_extractor* %d"
-opt_hier {*}$hier_modules
-opt {*}$hier_modules
-opt_hier {*}$hier_modules
-opt {*}$hier_modules
+# flattening would. Every unit is trimmed, since ABC's map crashes with
+# signal 11 (status B) on the choice network that dch builds from the
+# untrimmed field_extractor. The crash depends on the exact netlist, so an RTL
+# change can bring it back on any unit, trimmed or not.
+opt_hier
+opt
+opt_hier
+opt
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
