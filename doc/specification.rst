@@ -491,14 +491,13 @@ check, because the synchroniser or the done edge orders the data.
 5.1 Size and area
 -----------------
 
-The partition synthesizes to 74,419 cells at ``FIELD_SLOTS`` 4, with about
-8,678 um2 of cell area before the scan swap, and three macros (RTL of
-251e6d4, run P20). The first estimate of 24,000 cells (5,000 flip-flops and
-19,000 other cells) is replaced by 73,000. No logic is added or removed to
-meet either figure. The breakdowns below come from RTL commit 4a37db8, which
-had 72,949 cells and 8,610 um2. ``make port-size`` makes them and writes
-them to ``build/size/size_breakdown.rst``, but on the present RTL its
-synthesis kept by unit stops, because ABC fails on the field extractor.
+The partition synthesizes to 74,416 cells and three macros at
+``FIELD_SLOTS`` 4, with about 8,750 um2 of cell area before the scan swap
+(RTL of 251e6d4, run P20). The first estimate of 24,000 cells (5,000
+flip-flops and 19,000 other cells) is replaced by 73,000. No logic is added
+or removed to meet either figure. ``make port-size`` makes the breakdowns
+below and writes them to ``build/size/size_breakdown.rst`` (RTL of
+113cfc7, which equals 251e6d4's).
 
 Registers explain little of the growth. The flat netlist holds the cell kinds
 listed below.
@@ -506,46 +505,46 @@ listed below.
 ========================== ========= =======
 Kind                       Cells     Share
 ========================== ========= =======
-Flip-flops (DFFHQN)        9,857     13.5%
+Flip-flops (DFFHQN)        9,931     13.3%
 Latches and clock gates    0         0.0%
-Buffers                    5,918     8.1%
-Inverters                  7,605     10.4%
-AOI, OAI, AO, OA           24,466    33.5%
-NAND, NOR, AND, OR         22,531    30.9%
-XOR, XNOR                  2,263     3.1%
-Full adders, majority      308       0.4%
+Buffers                    5,946     8.0%
+Inverters                  8,521     11.5%
+AOI, OAI, AO, OA           23,529    31.6%
+NAND, NOR, AND, OR         23,961    32.2%
+XOR, XNOR                  2,205     3.0%
+Full adders, majority      322       0.4%
 Tie cells                  1         0.0%
-Total                      72,949    100%
+Total                      74,416    100%
 ========================== ========= =======
 
 The kit has no multiplexer cell, so multiplexers and one-hot selects are
-built from AO21, AO22, NAND and NOR cells. Of the 7,605 inverters, 4,383 sit directly on a
-flip-flop output, because every flip-flop is mapped to DFFHQN, which has an
-inverted output only.
+built from AO21, AO22, NAND and NOR cells. Of the 8,521 inverters, 5,103 sit
+directly on a flip-flop output, because every flip-flop is mapped to DFFHQN,
+which has an inverted output only.
 
 The count by unit comes from a synthesis with the same steps and cells that
-keeps each unit as a module of its own. Its units add to 79,935 cells, 9.6%
+keeps each unit as a module of its own. Its units add to 80,850 cells, 8.6%
 above the flat count, most likely because ABC maps each unit alone and cannot
-merge logic across its ports.
-Flip-flops agree within 11, and the excess lies in NAND, NOR and inverter
-cells, so the shares are the figure to use. The units are listed below.
+merge logic across its ports. Flip-flops agree within one, and the excess
+lies in NAND, NOR, inverter and buffer cells, so the shares are the figure
+to use. The units are listed below.
 
 ========================== ======= ====== ========== ======= ========= =======
 Unit                       Cells   Share  Flip-flops Buffers Inverters Logic
 ========================== ======= ====== ========== ======= ========= =======
-port_ingress               1,392   1.7%   291        221     151       729
-conn_state                 13,500  16.9%  2,103      1,086   2,014     8,297
+port_ingress               1,379   1.7%   292        204     296       587
+conn_state                 13,801  17.1%  2,151      1,008   2,062     8,580
 seg_aligner                4,086   5.1%   176        485     467       2,958
-rec_delineator             19,668  24.6%  234        1,461   2,121     15,852
-field_extractor            14,019  17.5%  2,126      977     2,075     8,841
-lookup_client              1,141   1.4%   217        87      170       667
-desc_builder               5,271   6.6%   911        537     92        3,731
-payload_select             3,958   5.0%   608        336     743       2,271
-payload_fifo               13,350  16.7%  2,664      1,287   655       8,744
+rec_delineator             19,679  24.3%  230        1,419   2,383     15,647
+field_extractor            13,670  16.9%  2,108      932     2,077     8,553
+lookup_client              1,131   1.4%   217        85      166       663
+desc_builder               5,270   6.5%   911        535     96        3,728
+payload_select             3,949   4.9%   614        344     743       2,248
+payload_fifo               14,329  17.7%  2,693      1,405   1,720     8,511
 port_egress                1,986   2.5%   503        201     263       1,019
 mbist_engine, mbist_collar 1,519   1.9%   21         409     41        1,048
-srp_port glue              45      0.1%   14         5       19        7
-Total                      79,935  100%   9,868      7,092   8,811     54,164
+srp_port glue              51      0.1%   16         5       21        9
+Total                      80,850  100%   9,932      7,032   10,335    53,551
 ========================== ======= ====== ========== ======= ========= =======
 
 The logic column splits by class as listed below. It also holds 10 tie
@@ -554,19 +553,19 @@ cells, which are not listed.
 ========================== ================ ================== ========= ======
 Unit                       AOI, OAI, AO, OA NAND, NOR, AND, OR XOR, XNOR FA, MAJ
 ========================== ================ ================== ========= ======
-port_ingress               435              294                0         0
-conn_state                 3,591            4,643              60        1
+port_ingress               293              294                0         0
+conn_state                 3,078            5,446              54        0
 seg_aligner                1,036            1,922              0         0
-rec_delineator             6,001            8,210              1,464     175
-field_extractor            4,008            4,263              450       119
-lookup_client              262              382                23        0
-desc_builder               2,453            1,264              13        0
-payload_select             988              1,170              93        19
-payload_fifo               3,971            4,662              111       0
+rec_delineator             6,285            7,827              1,343     190
+field_extractor            3,815            4,098              512       127
+lookup_client              263              378                22        0
+desc_builder               2,450            1,263              14        0
+payload_select             993              1,142              93        19
+payload_fifo               4,277            4,115              119       0
 port_egress                484              535                0         0
 mbist_engine, mbist_collar 417              618                11        1
-srp_port glue              0                5                  0         0
-Total                      23,646           27,968             2,225     315
+srp_port glue              0                7                  0         0
+Total                      23,391           27,645             2,168     337
 ========================== ================ ================== ========= ======
 
 Each unit's size follows from its function as listed below.
@@ -898,7 +897,14 @@ estimates.
 6.4 Threshold voltage
 ---------------------
 
-SLVT cells are limited to 25% of all cells at each level.
+SLVT cells are limited to 25% of all cells at each level. Synthesis maps
+the flip-flops to the RVT scan cell, whose clock-to-output delay is about
+85 ps at SS, and the timing repairs never choose a scan cell. In the
+partition, every register whose output misses the setup margin after global
+routing takes the SLVT scan cell of the same footprint ahead of the setup
+repair, and the hold repair that follows buffers the paths that become too
+short. The routed ECO does the same with a 5 ps hold margin, since no hold
+repair follows it.
 
 7. Test
 =======

@@ -169,6 +169,15 @@ largest units are rec_delineator (24.6%), field_extractor (17.5%),
 conn_state (16.9%) and payload_fifo (16.7%), together three quarters of the
 partition.
 
+On the RTL of 113cfc7 the script stopped instead, with ``ERROR: ABC failed
+with status B`` (signal 11) on the untrimmed field_extractor. ABC alone on
+that netlist crashed in the area script's ``map`` right after ``dch``, and
+the same script mapped the netlist trimmed like every other unit's. The
+script now trims every unit (commit d0f79f9), and the run gave 80,850 cells
+by unit against 74,416 flat (+8.6%), with the flip-flops within one (9,932
+against 9,931). The crash depends on the exact netlist, so a later RTL
+change can bring it back.
+
 Not checked: the per-unit figures after placement, the scanned cell area by
 unit, and FIELD_SLOTS 2 and 3, which are not used. The RTL register copies on
 the remainder loop that are being added will move the figures by a few
