@@ -472,17 +472,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc in_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
 proc on_site {x y} {
   global sites banks
   foreach bank $banks {
-    lassign $bank x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    if {[in_box $x $y $bank]} {
       return 0
     }
   }
   foreach site $sites {
-    lassign $site x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    if {[in_box $x $y $site]} {
       return 1
     }
   }
