@@ -5,6 +5,7 @@ include = "signoff/srp_top_base.toml"
 
 # Each partition copy draws its own functional power. Without this the
 # check takes the partition's latest sign-off run, which may be the memory
-# test. Figure: power_mw of build/signoff/srp_port/report.json, run P8.
+# test. Figure: power_mw of build/signoff/srp_port/report.json, run P21b,
+# with each SRAM at its estimate.
 [power]
-macro_mw.srp_port = 37.02
+macro_mw.srp_port = 41.97
