@@ -15,10 +15,11 @@ east half. One clock, one functional reset, a TAP and the scan pins enter on
 the north edge, and power comes from bumps over the whole block.
 
 The figures in this document come from the latest routed runs, T6 for the top
-and P8 for the partition. Neither level is signed
-off, and the closure runs that follow T6 and P8 will change the timing,
-power and IR figures. Figures that rest on the SRAMs' typical-only view are
-marked as estimates.
+and P8 for the partition, unless another run is named. The partition of the
+present RTL is signed off in run P21b, whose figures are given where they
+replace P8's. The top is not signed off, and its next layout will change
+the timing, power and IR figures. Figures that rest on the SRAMs'
+typical-only view are marked as estimates.
 
 1. Placement
 ============
@@ -283,11 +284,16 @@ test
 srp_port, workload  37.02 mW   0.106%     0.119%     0.3%       P8
 srp_port, memory    28.77 mW   0.106%     0.110%     0.3%       P8
 test
+srp_port, workload  41.97 mW   0.118%     0.124%     0.3%       P21b
+srp_port, memory    33.37 mW   0.100%     0.115%     0.3%       P21b
+test
 Sum, workload                  2.114%     1.891%     2.4%       T6 and P8
 Sum, memory test               2.113%     1.881%     2.4%       T6 and P8
 =================== ========== ========== ========== ========== ===========
 
-The worst drop at the top lies in u_port3 (14.1 mV on VDD). Note that the top's
+P21b's partition figures count each SRAM at its estimate and have not been
+analysed together with a top. The worst drop at the top lies in u_port3
+(14.1 mV on VDD). Note that the top's
 workload figure of T6 is understated. Its analysis took each partition at
 the memory test's 28.77 mW instead of the workload's 37.02 mW, and scaled to
 the workload power the top's VDD drop is about 2.5%, above its 2.1% share. The

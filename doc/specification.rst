@@ -904,7 +904,10 @@ partition, every register whose output misses the setup margin after global
 routing takes the SLVT scan cell of the same footprint ahead of the setup
 repair, and the hold repair that follows buffers the paths that become too
 short. The routed ECO does the same with a 5 ps hold margin, since no hold
-repair follows it.
+repair follows it, and gives each path under that margin a slower threshold
+voltage on the gate nearest its endpoint that has setup slack to spare.
+In run P21, 689 registers were swapped, and 14.2% of the partition's final
+cells are SLVT.
 
 7. Test
 =======
