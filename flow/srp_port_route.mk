@@ -19,8 +19,8 @@ $(eval $(call port_stage,5_2_detail_route,$(PORT_BUILD)/5_1_global_route.odb,5_2
 # ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
-# Setup is repaired on extracted parasitics by threshold-voltage swaps
-# alone, so that every routed wire is kept.
+# Setup and short hold paths are mended on extracted parasitics by
+# threshold-voltage swaps alone, so that every routed wire is kept.
 $(eval $(call port_stage,5_3_eco,$(PORT_BUILD)/5_2_detail_route.odb,5_3_eco,flow/common/routed.tcl flow/common/vt_swap_apply.tcl flow/common/register_vt.tcl))
 
 # ----------------------------------------------------------------------------
