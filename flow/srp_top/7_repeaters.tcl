@@ -182,6 +182,24 @@ proc cone_ends {net} {
 set halo [expr {$macro_halo + 0.5}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set channel_rows [expr {int(($partition_south - $halo * $dbu - [$core yMin]) / $row_height)}]
+
+# Rows are taken with a stride near 0.618 of the row count and prime to it.
+# Taken in turn, neighbouring bits climbed one row per pin, and legalization
+# packed each diagonal into full rows with empty ones between, where the
+# detailed router did not converge (trial T19: 3,797 of 3,801 violations
+# under egr0's pins).
+set row_stride [expr {round(0.618 * $channel_rows)}]
+while {1} {
+  set divisor $channel_rows
+  set remainder $row_stride
+  while {$remainder} {
+    lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+  }
+  if {$divisor == 1} {
+    break
+  }
+  incr row_stride
+}
 set slice_set [dict create]
 foreach inst [$block getInsts] {
   if {[regexp $slice_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -225,7 +243,7 @@ foreach inst [dict keys $slice_set] {
   }
   if {[llength $pins]} {
     set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [term_location $pin] 0}]] / [llength $pins]}]
-    set row [expr {$slice_registers % $channel_rows}]
+    set row [expr {$slice_registers * $row_stride % $channel_rows}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {[$core yMin] + $row * $row_height}]
     incr slice_registers
   } elseif {[llength $next_registers]} {
@@ -273,7 +291,7 @@ foreach bterm [$block getBTerms] {
 }
 dict for {inst xs} $pin_gates {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set row [expr {[dict size $slice_gates] % $channel_rows}]
+  set row [expr {[dict size $slice_gates] * $row_stride % $channel_rows}]
   $inst setLocation [expr {round($x * $dbu)}] [expr {[$core yMin] + $row * $row_height}]
   dict set slice_gates $inst 1
 }
