@@ -14,11 +14,13 @@ half, and sends placement descriptors and payload to the DMA engine from the
 east half. One clock, one functional reset, a TAP and the scan pins enter on
 the north edge, and power comes from bumps over the whole block.
 
-The figures in this document come from the latest routed runs, T6 for the top
-and P8 for the partition, unless another run is named. The partition of the
-present RTL is signed off in run P21b, whose figures are given where they
-replace P8's. The top is not signed off, and its next layout will change
-the timing, power and IR figures. Figures that rest on the SRAMs'
+The figures in this document come from runs T6 for the top and P8 for the
+partition, the last pair analysed together here, unless another run is
+named. The partition of the present RTL is signed off in run P21b, whose
+figures are given where they replace P8's. The top was laid out on P21b's
+views in run T20b, whose detailed route did not converge, and its figures
+stand in the run record. The top is not signed off, and its next layout
+will change the timing, power and IR figures. Figures that rest on the SRAMs'
 typical-only view are marked as estimates.
 
 1. Placement

@@ -10,9 +10,11 @@ Embayment-SRP test procedures
 ``srp_top`` is tested in production through 16 scan chains, shifted at
 100 MHz and captured at 1.0 GHz, and through a March C- test of its 16 SRAMs
 that is started and read through the IEEE 1149.1 TAP. Both procedures are
-given at the pins of ``srp_top``. Each is shown by simulation on the final
-netlists of run T6 (``srp_top``) and run P8 (``srp_port``), with Icarus
-Verilog and four-state models of the ASAP7 cells.
+given at the pins of ``srp_top``. Each is shown by simulation on final
+netlists, with Icarus Verilog and four-state models of the ASAP7 cells: the
+scan shift on those of run T20b (``srp_top``) and run P21b (``srp_port``),
+and the memory test on those of runs T6 and P8, since its runs on T20b's
+netlist ended in their time-out.
 
 The procedures are driven from the netlist and the specifications. The chain
 lengths, the inversions along each chain and the partition segment that each
@@ -41,7 +43,7 @@ synchroniser stages are not tested by scan. The TAP's registers on tck are
 not scanned either.
 
 The chains of the final netlists are listed below, as traced by
-``make sim-scan-top`` on runs T6 and P8, with the result of the shift of
+``make sim-scan-top`` on runs T20b and P21b, with the result of the shift of
 section 1.6. The top segment is the chain length less the partition segment.
 Every scan flip-flop of the kit passes its data on from QN, and the chains
 hold no other inverter, so ``scan_out`` carries the load inverted on chains
@@ -51,28 +53,28 @@ of odd length.
 Chain Partition segment  Top        Partition  Length  scan_out  Shift
                          flip-flops flip-flops         polarity
 ===== ================== ========== ========== ======= ========= ======
-0     u_port0 segment 0  106        2,464      2,570   true      PASS
-1     u_port0 segment 1  107        2,464      2,571   inverted  PASS
-2     u_port0 segment 2  107        2,464      2,571   inverted  PASS
-3     u_port0 segment 3  107        2,465      2,572   true      PASS
-4     u_port1 segment 0  107        2,464      2,571   inverted  PASS
-5     u_port1 segment 1  107        2,464      2,571   inverted  PASS
-6     u_port1 segment 2  107        2,464      2,571   inverted  PASS
-7     u_port1 segment 3  107        2,465      2,572   true      PASS
-8     u_port2 segment 0  106        2,464      2,570   true      PASS
-9     u_port2 segment 1  107        2,464      2,571   inverted  PASS
-10    u_port2 segment 2  107        2,464      2,571   inverted  PASS
-11    u_port2 segment 3  107        2,465      2,572   true      PASS
-12    u_port3 segment 0  107        2,464      2,571   inverted  PASS
-13    u_port3 segment 1  107        2,464      2,571   inverted  PASS
-14    u_port3 segment 2  107        2,464      2,571   inverted  PASS
-15    u_port3 segment 3  107        2,465      2,572   true      PASS
+0     u_port0 segment 0  228        2,482      2,710   true      PASS
+1     u_port0 segment 1  229        2,483      2,712   true      PASS
+2     u_port0 segment 2  228        2,483      2,711   inverted  PASS
+3     u_port0 segment 3  229        2,483      2,712   true      PASS
+4     u_port1 segment 0  229        2,482      2,711   inverted  PASS
+5     u_port1 segment 1  228        2,483      2,711   inverted  PASS
+6     u_port1 segment 2  229        2,483      2,712   true      PASS
+7     u_port1 segment 3  229        2,483      2,712   true      PASS
+8     u_port2 segment 0  228        2,482      2,710   true      PASS
+9     u_port2 segment 1  229        2,483      2,712   true      PASS
+10    u_port2 segment 2  228        2,483      2,711   inverted  PASS
+11    u_port2 segment 3  229        2,483      2,712   true      PASS
+12    u_port3 segment 0  229        2,482      2,711   inverted  PASS
+13    u_port3 segment 1  228        2,483      2,711   inverted  PASS
+14    u_port3 segment 2  229        2,483      2,712   true      PASS
+15    u_port3 segment 3  229        2,483      2,712   true      PASS
 ===== ================== ========== ========== ======= ========= ======
 
-The top holds 1,710 scan flip-flops and each partition 9,857. The longest
-chain has 2,572 flip-flops and the shortest 2,570, which is 0.08% apart
+The top holds 3,658 scan flip-flops and each partition 9,931. The longest
+chain has 2,712 flip-flops and the shortest 2,710, which is 0.07% apart
 against the 3% allowed. One load or unload of every chain therefore takes
-2,572 shift cycles, 25.7 us at 100 MHz. A new netlist can change every
+2,712 shift cycles, 27.1 us at 100 MHz. A new netlist can change every
 number in the table, and the simulation reads them again from it.
 
 1.2 Pin settings
@@ -190,7 +192,7 @@ Bits        Field
 47:32       Compare mask, 1 where scan_out is strobed
 =========== ================================================================
 
-The run for the final netlists of T6 and P8 writes 2,637 vectors: the longest
+The run for the final netlists of T20b and P21b writes 2,777 vectors: the longest
 chain, the 64 pattern bits and one more cycle. Outputs are compared only
 while the pattern passes ``scan_out``.
 
@@ -202,10 +204,12 @@ The shift results on the final netlists are listed below.
 ========================= =============================== ==================================================
 Command                   Netlists                        Result line
 ========================= =============================== ==================================================
-``make sim-scan-top``     ``build/srp_top/final.v`` (T6)  ``SCAN_SHIFT PASS: 16 chains, 2570 to 2572 flops``
-                          and ``build/srp_port/final.v``
-                          (P8)
-``make sim-scan-port``    ``build/srp_port/final.v`` (P8) ``SCAN_SHIFT PASS: 4 chains, 2464 to 2465 flops``
+``make sim-scan-top``     ``build/srp_top/final.v``       ``SCAN_SHIFT PASS: 16 chains, 2710 to 2712 flops``
+                          (T20b) and
+                          ``build/srp_port/final.v``
+                          (P21b)
+``make sim-scan-port``    ``build/srp_port/final.v``      ``SCAN_SHIFT PASS: 4 chains, 2482 to 2483 flops``
+                          (P21b)
 ========================= =============================== ==================================================
 
 Every chain of the top passed its 64 pattern bits, as listed in section 1.1,
@@ -374,7 +378,7 @@ equal, so a fail bit on any other memory, or none on the faulty one, fails
 it. The four runs took 1,185 s, two at a time.
 
 The partition's memory test at its own pins (``make sim-mbist-port`` on
-``build/srp_port/final.v``, P8) gave the results below.
+``build/srp_port/final.v``, P21b) gave the results below.
 
 ============== ============================= ============= ======================================
 Run            Fault                         bist_fail     Result line
