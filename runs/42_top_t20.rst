@@ -183,7 +183,10 @@ sign-off runs beside them (``signoff run signoff/srp_top.toml --record -j
 that were written for T6. Both passed the design, size, structure,
 equivalence, crossing, coverage, placement, bench, grid, gate-level,
 parasitics, power, corners, RTL, macro, exception, constraint, IR, SDC and
-mutant checks. The checks that failed or stay open are listed below.
+mutant checks. Their DRC, levels, goals, faults and record checks had
+not ended when this record was written, nearly 80 minutes into each run,
+with 220 of the 287 DRC windows done. The checks that failed or stay open
+are listed below.
 
 =========== ===============================================================
 Check       srp_top and srp_top-mbist
@@ -225,9 +228,11 @@ sim-mbist-top      fail     each of the four runs, two at a time, was
                             stopped by its 1,200 s time-out, on a machine
                             that ran both sign-off runs and the flat
                             timing check beside them
-check-flat-timing  fail     func at SS: setup -209.8 ps (TNS -35.3 ns),
-                            hold -33.1 ps; func at FF: hold -2.8 ps;
-                            shift at SS: hold -33.1 ps
+check-flat-timing  fail     func at SS: setup -209.8 ps (TNS -35.3 ns);
+                            capture: setup -907.8 ps at SS and -475.8 ps
+                            at FF; hold -33.1 ps at SS and -2.8 ps at FF
+                            in func, shift and capture; shift setup met;
+                            the mbist sessions had not ended
 ================== ======== ==============================================
 
 7. Next
