@@ -159,10 +159,14 @@ report, on the extracted parasitics, gave::
    ff  setup WNS     40.7 ps  TNS        0.0 ps
    ff  hold  WNS      8.3 ps  TNS        0.0 ps
 
-Against the global route stage, the mean clock arrival at the top's own
-registers rose from 478.3 to 496.7 ps at SS, and at the partitions'
-registers it fell from about 485 to 449 ps, so the register spread went
-from 69.0 to 104.3 ps (62.7 ps at FF). The route stage balances the
+In the stage's skew report, which reads the partitions' registers from
+their timing views, the mean clock arrival at the top's own registers rose
+from 478.3 to 496.7 ps at SS against the global route stage, and at the
+partitions' registers it fell from about 485 to 449 ps, so the spread went
+from 69.0 to 104.3 ps (62.7 ps at FF). The flat check of both final
+netlists (``make check-clock-skew``) puts the top's registers at a mean of
+496.6 ps and the partitions' at 443.1 to 444.8 ps, and passes with a
+spread of 87.7 ps at SS and 55.2 ps at FF. The route stage balances the
 partitions against the top on global route parasitics, and nothing
 balances them again after detailed routing. On ``ing3_data[86]`` the
 input delay now counts from 516.1 ps and u_port3's clock pin is reached
@@ -183,10 +187,17 @@ sign-off runs beside them (``signoff run signoff/srp_top.toml --record -j
 that were written for T6. Both passed the design, size, structure,
 equivalence, crossing, coverage, placement, bench, grid, gate-level,
 parasitics, power, corners, RTL, macro, exception, constraint, IR, SDC and
-mutant checks. Their DRC, levels, goals, faults and record checks had
-not ended when this record was written, nearly 80 minutes into each run,
-with 220 of the 287 DRC windows done. The checks that failed or stay open
-are listed below.
+mutant checks. The srp_top-mbist run ended with::
+
+   SIGNOFF FAIL srp_top-mbist (not signed off): 23 passed; failed: routing, drc, lvs, clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Its levels and goals checks passed. The srp_top run ended without a
+verdict. Its process was gone in its DRC check, with 220 of the 287
+windows done, after the kernel's out-of-memory killer had stopped a
+9.2 GB Python process while both runs, the flat timing check and the
+gate-level memory test shared the machine. Every check that it finished
+gave the same result as in srp_top-mbist. The checks that failed or stay
+open are listed below.
 
 =========== ===============================================================
 Check       srp_top and srp_top-mbist
@@ -201,14 +212,21 @@ clocks      clock slew 77.8 ps at TT at ``u_tap.u_done_sync.stage1``
             (26 of 3,784 clock pins over 60 ps)
 routing     the router's 442 violations
 lvs         51 shorts, from the router's violations
+drc         51 violations of M4, M5, V4 and V5 spacing and M4 bends, all
+            within x = 292 to 305 um, y = 1 to 13 um (srp_top-mbist; the
+            srp_top run did not reach its end)
+record      runs/signoff.csv holds T6's figures, and the srp_top-mbist run
+            was made without ``--record`` (srp_top-mbist only)
 =========== ===============================================================
 
-The IR figures below count each SRAM and each partition copy at its
-power estimate.
+The power and IR figures below count each SRAM and each partition copy
+at its estimate. The functional workload's power figure was not written,
+since the srp_top run ended without its report.
 
 ================================ ============== ==============
 srp_top                          func           mbist
 ================================ ============== ==============
+Power                            not written    154.06 mW
 IR drop, VDD                     1.65%          1.31%
 IR drop, VSS                     1.70%          1.35%
 ================================ ============== ==============
@@ -228,11 +246,11 @@ sim-mbist-top      fail     each of the four runs, two at a time, was
                             stopped by its 1,200 s time-out, on a machine
                             that ran both sign-off runs and the flat
                             timing check beside them
-check-flat-timing  fail     func at SS: setup -209.8 ps (TNS -35.3 ns);
-                            capture: setup -907.8 ps at SS and -475.8 ps
-                            at FF; hold -33.1 ps at SS and -2.8 ps at FF
-                            in func, shift and capture; shift setup met;
-                            the mbist sessions had not ended
+check-flat-timing  fail     func and mbist at SS: setup -209.8 ps (TNS
+                            -35.3 ns); capture: setup -907.8 ps at SS and
+                            -475.8 ps at FF; hold -33.1 ps at SS and
+                            -2.8 ps at FF in every mode; shift setup met
+check-clock-skew   pass     87.7 ps at SS, 55.2 ps at FF
 ================== ======== ==============================================
 
 7. Next
@@ -249,8 +267,8 @@ change that follows from it.
   last spans to egr1's farthest bits about 140 um, or by a fixed site
   for each group of bits in the south channel west of u_port2.
 * The top's tree is balanced against the partitions on global route
-  parasitics. Detailed routing then moved the top's registers 47 ps away
-  from the partitions' (spread 104.3 ps at SS), which costs the ingress
+  parasitics. Detailed routing then moved the top's registers 52 ps away
+  from the partitions' at SS (flat check), which costs the ingress
   crossings as much. The balance must be measured and mended again on the
   routed database, in the routed ECO.
 * ``ing3`` needs about 100 ps more than the 675 ps partition budget leaves
