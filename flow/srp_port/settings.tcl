@@ -12,8 +12,8 @@
 set utilization        0.54
 set cell_growth        1.09
 set aspect_ratio       2.2
-set core_margin_x      1.296
-set core_margin_y      1.08
+set core_margin_x      0.432
+set core_margin_y      0.54
 set die_step_x         0.432
 set die_step_y         0.54
 
@@ -22,6 +22,10 @@ set die_step_y         0.54
 # is used and the utilization rises to about 54.6%.
 set frozen_die_width   110.16
 set frozen_die_height  238.68
+
+# The core takes the top's margins of eight sites and two rows. Margins of
+# 1.296 and 1.08 um held no ring or pin and left 3.2% of the frozen die
+# outside the core, whose cells then filled 56.3% of it (run P21b).
 
 # ----------------------------------------------------------------------------
 # Macros
