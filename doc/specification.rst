@@ -360,7 +360,8 @@ central column and along the north channel, and drives each partition's clk
 pin on its north edge and the top's registers. Each partition builds its own
 tree. The top's tree is balanced to the partitions' insertion delay, which
 keeps the clock arrival at all registers of the partitions and the top within
-100 ps. The tck tree serves only tap_ctrl at the north end of the column.
+100 ps. The tck tree, built by the tree builder like clk's, serves only
+tap_ctrl at the north end of the column.
 
 The design has no clock gates. Registers with an enable take a multiplexer,
 so each level's tree is one register tree, and every SRAM is fed by a buffer
@@ -644,10 +645,10 @@ area) / utilization. The scan swap raises the cell area to about 9,380 um2,
 the growth of 1.09 covers taps, repair buffers and the clock tree, and the
 macros take 3,511 um2 (fakeram_256x64 16.72 x 42.0 um, fakeram_256x128 16.72
 x 84.0 um). The core is therefore (9,380 x 1.09 + 3,511) / 0.54 = 25,435
-um2, and the floorplan stage gives a core of 25,442 um2 and a die of 110.16 x
-238.68 um at an aspect of 2.2. The top's floorplan stage derives the central
-column and the die the same way from the partition's outline, which gives
-522.72 x 261.36 um.
+um2, and with margins of 1.296 x 1.08 um the floorplan stage derived a die
+of 110.16 x 238.68 um at an aspect of 2.2. The top's floorplan stage derives
+the central column and the die the same way from the partition's outline,
+which gives 522.72 x 261.36 um.
 
 The closure's RTL (register copies of the remainder loop's byte count and
 the payload FIFO's held data entry, commit c4aadd5) synthesizes to 74,417
@@ -656,6 +657,12 @@ cells. From its scanned netlist (9,449 um2) the same formula gave a core of
 the frozen outline's 26,293 um2 and the die-area goal of 26,300 um2. The
 floorplan stage must therefore take the frozen outline as given, at a
 utilization of about 54.6%, instead of deriving it.
+
+The scan swap, the tree, the hold buffers and the route stage's repairs
+took the final cells of run P21b to 10,817 um2, 56.3% of that outline's
+core of 25,442 um2. The margins held no ring or pin, so the core now takes
+the top's margins of 0.432 x 0.54 um, which leave a core of 109.296 x
+237.6 um (25,969 um2) in the same die.
 
 5.2 Placement
 -------------
@@ -762,8 +769,9 @@ which is 28% of the 2,750 M6 tracks in its height.
 The partition's budgets are the top's budgets plus the top's delay to the
 farthest copy. Ingress crosses from the pins to the partition, and the worst
 copy is u_port3. Each crossing runs about 225 to 260 um from its pins to
-the partition's edge, with BUFx12f repeaters at most 120 um apart, through
-the interface's enable gate beside the top pins. West of the column it runs
+the partition's edge, with BUFx12f repeaters at most 120 um apart, the
+first beside the top pin. ``ing_valid`` passes the interface's enable gate
+in the channel below the partition pin. West of the column it runs
 along the south channel. East of the column it runs on M6 over the
 partitions' south rows, and leaves the south channel's east half to the
 egress slices. Crossings bound for u_port3 alone rise between the bank

@@ -11,7 +11,7 @@
 # nets in run P10), so this session's database is not saved. The swaps are
 # applied to the routed database in a session of their own, which fails if
 # any wire is lost.
-proc routed_threshold_eco {routed eco setup_margin {hold_margin ""}} {
+proc routed_threshold_eco {routed eco setup_margin {hold_margin ""} {clock_command ""}} {
   extract_corner_parasitics $::env(BUILD_DIR)/$eco.spef
   set before_report $::env(BUILD_DIR)/reports/${eco}_timing_before.rpt
   report_corner_timing $before_report
@@ -22,6 +22,9 @@ proc routed_threshold_eco {routed eco setup_margin {hold_margin ""}} {
     set old_master([$inst getName]) [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  if {$clock_command ne ""} {
+    {*}$clock_command
+  }
   if {$hold_margin ne ""} {
     swap_launch_registers $setup_margin $hold_margin
   }

@@ -132,6 +132,85 @@ foreach partition $partitions {
 puts "Crossing nets found: [dict size $roots]"
 
 # ----------------------------------------------------------------------------
+# Ingress valid gates
+# ----------------------------------------------------------------------------
+# A partition's ing_valid comes from its interface enable's gate, which
+# global placement puts beside the top pin. From there the gate and the two
+# buffers that repair put behind it took 127 ps of ing3_valid's crossing
+# (run T20b). The gates that feed ing_valid alone go to the channel below
+# the partition pin, and the nets into them, from the top pin and from the
+# enable, become the crossings.
+set valid_gates [dict create]
+set gate_row [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_y [expr {$partition_south - round(($macro_halo + 0.5) * $dbu) - $gate_row}]
+foreach partition $partitions {
+  set pin [$partition findITerm ing_valid]
+  set cone [dict create]
+  foreach gate [logic_cone [list [$pin getNet]] backward] {
+    dict set cone $gate 1
+  }
+  set pruned 1
+  while {$pruned} {
+    set pruned 0
+    foreach gate [dict keys $cone] {
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set outside [llength [[$output getNet] getBTerms]]
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && $load ne $pin && ![dict exists $cone [$load getInst]]} {
+            set outside 1
+          }
+        }
+        if {$outside} {
+          dict unset cone $gate
+          set pruned 1
+          break
+        }
+      }
+    }
+  }
+  # Buffers that placement left in the cone would stand idle beside the
+  # pin: two BUFx6f there took 38 ps of ing3_valid (trial T21b).
+  foreach gate [dict keys $cone] {
+    if {![is_buffer $gate]} {
+      continue
+    }
+    set input [[$gate findITerm A] getNet]
+    set output [[$gate findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $gate} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $output
+    dict unset cone $gate
+  }
+  if {![dict size $cone]} {
+    error "[$partition getName]/ing_valid has no gate of its own"
+  }
+  lassign [term_location $pin] pin_x
+  foreach gate [dict keys $cone] {
+    $gate setLocation [expr {round($pin_x * $dbu)}] $gate_y
+    dict set valid_gates $gate $partition
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$input getNet]]
+      if {$driver ne "" && ([is_bterm $driver] || ![dict exists $cone [$driver getInst]])} {
+        dict set roots [root_net [$input getNet]] 1
+      }
+    }
+  }
+}
+puts "Ingress valid gates beside their partition pins: [dict size $valid_gates]"
+puts "Crossing nets with the nets into them: [dict size $roots]"
+
+# ----------------------------------------------------------------------------
 # Egress slices beside their pins
 # ----------------------------------------------------------------------------
 # A slice register whose outputs reach top pins goes to the middle of those
@@ -513,14 +592,18 @@ proc on_site {x y} {
 # ----------------------------------------------------------------------------
 # Descent to u_port3
 # ----------------------------------------------------------------------------
-# Beside the east banks the column has no site within one span of the
-# channel beyond u_port2, so the crossings bound for u_port3 rise in the
-# gap between the two bank stacks to levels above the banks. They turn down
-# in the channel between u_port2 and u_port3, whose repeaters take the
-# descent, and reach their pins along u_port3's south edge. On the band,
-# their last spans into u_port3 had to share the M6 levels within reach of
-# the pins with the crossings bound for u_port2 (run REL2 and trials T17
-# and T18: -180.2 to -410.4 ps on ing3_data).
+# The crossings bound for u_port3 alone leave the band. They rise in the
+# column between the two bank stacks to levels of their own, above the band
+# and below the banks, cross u_port2 there and turn down in the channel
+# between u_port2 and u_port3, whose repeaters take the descent. They reach
+# their pins along u_port3's south edge. On the band, their last spans into
+# u_port3 had to share the M6 levels within reach of the pins with the
+# crossings bound for u_port2 (run REL2 and trials T17 and T18: -180.2 to
+# -410.4 ps on ing3_data). Above the banks, where they ran from trial T19
+# to run T20b, each was about 575 um long from its pin, against about 320
+# um below the banks, and ing3_data's crossing took 385 ps at global route
+# (trial T21b). Below the banks the column has sites up to its east edge,
+# within one span of the channel beyond u_port2.
 set bank_edges [lsort -real [concat {*}[lmap bank $banks {list [lindex $bank 0] [lindex $bank 2]}]]]
 set rise_x [expr {([lindex $bank_edges 1] + [lindex $bank_edges end-1]) / 2.0}]
 foreach bank $banks {
@@ -530,9 +613,9 @@ foreach bank $banks {
 }
 set descent_x [expr {($p2_east + $p3_west) / 2.0}]
 
-set bank_top [tcl::mathfunc::max {*}[lmap bank $banks {lindex $bank 3}]]
-set descent_floor [expr {$band_floor + $trunk_step * ceil(($bank_top - $band_floor) / $trunk_step)}]
-set descent_ceiling [expr {$north_edge - $halo}]
+set bank_bottom [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 1}]]
+set descent_floor [expr {$band_floor + $trunk_step * $trunk_levels}]
+set descent_ceiling $bank_bottom
 set port3 [$block findInst u_port3]
 
 proc descent_corners {x0 y0 x1 y1 trunk_y band_y} {
@@ -592,6 +675,31 @@ proc next_site {corners from to} {
   return -1
 }
 
+# The last repeater of a band path into the south channel beyond the column.
+# Taken at the farthest site within a span, it stood at the column's east
+# edge on the band's lowest level for every such path, since u_port2's
+# south rows hold no site. About 150 of them piled up in 6 x 20 um there,
+# and the router left its last 442 violations where their outputs fall to
+# the channel (run T20b). The repeater now takes one of the sites from
+# which its load lies within a span, chosen by multiples of the golden
+# ratio so that the paths spread over them.
+proc spread_site {corners from to index} {
+  global repeater_span
+  set low [expr {max($from + 1.0, $to - $repeater_span)}]
+  set high [expr {min($to - 1.0, $from + $repeater_span)}]
+  set candidates {}
+  for {set at $low} {$at <= $high} {set at [expr {$at + 1.0}]} {
+    if {[on_site {*}[path_point $corners $at]]} {
+      lappend candidates $at
+    }
+  }
+  if {![llength $candidates]} {
+    return [next_site $corners $from $to]
+  }
+  set pick [expr {int(fmod($index * 0.6180339887, 1.0) * [llength $candidates])}]
+  return [lindex $candidates $pick]
+}
+
 set repeater_master [[ord::get_db] findMaster $repeater_cell]
 
 # A repeater named name at (x, y) um, driven by net: returns its output net
@@ -613,6 +721,7 @@ set spans {}
 set count 0
 set descents 0
 set banded 0
+set spread 0
 foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $roots]] {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -669,7 +778,12 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
   # router had taken the net 90 um up the column and back around the
   # crowded south end of the column, and u_port3's clr_conn[1] arrived
   # 1117 ps late at SS (trial T11f).
+  # A top input pin drives a repeater beside it. buffer_ports leaves a pin
+  # that already drives a buffer alone, so 307 pins drove their first
+  # repeater 120 um away (trial T21a), and in sign-off, with the ports'
+  # BUFx4 driver, such spans reached 413.5 ps of slew (run T20b).
   set gate_driver [expr {![is_bterm $driver] && ![[[$driver getInst] getMaster] isBlock]}]
+  set pin_driver [is_bterm $driver]
   set both_sides [expr {[llength [dict get $loads east]] && [llength [dict get $loads west]]}]
 
   # Repeaters along each side's path to its farthest load
@@ -688,10 +802,12 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     # higher one, the last span into the egress slices under u_port2 was up
     # to 131 um long.
     set band_y [expr {$band_floor + $trunk_step * ($count % $trunk_levels)}]
+    set channel_load 0
     if {$north} {
       set band_y -1
     } elseif {$y1 < $south_edge} {
       set band_y $band_floor
+      set channel_load 1
     }
     set corners [path_corners $x0 $y0 $x1 $y1 $trunk_y $band_y]
 
@@ -703,7 +819,8 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
       set term [lindex $load 0]
       if {$term eq $driver} {
         continue
-      } elseif {![is_bterm $term] && [$term getInst] eq $port3} {
+      } elseif {![is_bterm $term] && ([$term getInst] eq $port3 || ([dict exists $valid_gates [$term getInst]]
+                                       && [dict get $valid_gates [$term getInst]] eq $port3))} {
         incr port3_loads
       } else {
         incr other_loads
@@ -713,7 +830,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     if {$descent} {
       set band_y [expr {$descent_floor + $trunk_step * ($descents / $descent_wires)}]
       if {$band_y > $descent_ceiling} {
-        error "[$net getName]: no level left above the banks for the descent to u_port3"
+        error "[$net getName]: no level left below the banks for the descent to u_port3"
       }
       set corners [descent_corners $x0 $y0 $x1 $y1 $trunk_y $band_y]
       incr descents
@@ -722,7 +839,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     }
     set length [path_length $corners]
     set nodes [list [list $x0 $y0 $net]]
-    if {$gate_driver && $both_sides && $length > $repeater_span} {
+    if {(($gate_driver && $both_sides) || $pin_driver) && $length > $repeater_span} {
       set output [place_repeater $net $x0 $y0 crossing_${name}_$inserted]
       incr inserted
       incr driver_repeaters
@@ -730,9 +847,15 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
       # since a load takes the first of equally near nodes.
       lappend nodes [list $x0 $y0 $output]
     }
+    set spread_last [expr {$channel_load && !$descent && max($x0, $x1) > $column_east}]
     set at 0.0
     while {$length - $at > $repeater_span} {
-      set next [next_site $corners $at $length]
+      if {$spread_last && $length - $at <= 2 * $repeater_span} {
+        set next [spread_site $corners $at $length $spread]
+        incr spread
+      } else {
+        set next [next_site $corners $at $length]
+      }
       if {$next < 0} {
         break
       }
@@ -779,7 +902,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
 global_connect
 puts "Crossing nets buffered: $count"
 puts "Placement buffers removed: $removed"
-puts "Repeaters inserted: $inserted, of them beside a top gate driving both sides: $driver_repeaters"
+puts "Repeaters inserted: $inserted, of them beside a top input pin or a top gate driving both sides: $driver_repeaters"
 puts "Repeaters removed again for want of a load: $unloaded"
 
 set descent_levels [expr {($descents + $descent_wires - 1) / $descent_wires}]
@@ -791,6 +914,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Band paths below the banks: $banded on $trunk_levels levels"
+puts "Last repeaters spread before the south channel beyond the column: $spread"
 puts [format "Band rise to u_port3's levels at x = %.2f um, descent at x = %.2f um" $rise_x $descent_x]
 puts [format "Descent paths to u_port3: %d on %d levels from y = %.2f to %.2f um" \
   $descents $descent_levels $descent_floor [expr {$descent_floor + $trunk_step * ($descent_levels - 1)}]]

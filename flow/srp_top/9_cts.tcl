@@ -108,8 +108,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the column and reaches the channels by long repeated wires, 150 ps late.
 # Its branches are placed freely here and legalised into the channels, and
 # small clusters keep the leaves short.
+# tck gets a tree of its own. Left to electrical repair, it reached 26 of
+# the TAP's registers with 77.8 ps of slew at TT, over the 60 ps that a
+# clock pin may have (run T20b).
+set tck_net [[$block findBTerm tck] getNet]
 clock_tree_synthesis \
-  -clk_nets "[$clock_net getName] clk_south" \
+  -clk_nets "[$clock_net getName] clk_south [$tck_net getName]" \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
@@ -315,12 +319,15 @@ report_corner_timing $::env(BUILD_DIR)/reports/9_cts_timing_before_repair.rpt
 # Timing repair at SS and FF
 # ----------------------------------------------------------------------------
 # Hold is repaired with scan_en and test_mode free, so that shift paths
-# between scan flip-flops get their hold buffers too.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# between scan flip-flops get their hold buffers too. Setup repair keeps
+# every buffer, as in the repeater and global route stages. In run T20b,
+# where this stage alone could remove buffers, top pins drove the first
+# span of 19 ingress crossings themselves, at up to 413.5 ps of slew.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 free_test_inputs
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 hold_test_inputs
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 detailed_placement
 optimize_mirroring
