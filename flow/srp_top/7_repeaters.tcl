@@ -593,17 +593,23 @@ proc on_site {x y} {
 # Descent to u_port3
 # ----------------------------------------------------------------------------
 # The crossings bound for u_port3 alone leave the band. They rise in the
-# column between the two bank stacks to levels of their own, above the band
-# and below the banks, cross u_port2 there and turn down in the channel
-# between u_port2 and u_port3, whose repeaters take the descent. They reach
-# their pins along u_port3's south edge. On the band, their last spans into
-# u_port3 had to share the M6 levels within reach of the pins with the
-# crossings bound for u_port2 (run REL2 and trials T17 and T18: -180.2 to
-# -410.4 ps on ing3_data). Above the banks, where they ran from trial T19
-# to run T20b, each was about 575 um long from its pin, against about 320
-# um below the banks, and ing3_data's crossing took 385 ps at global route
-# (trial T21b). Below the banks the column has sites up to its east edge,
-# within one span of the channel beyond u_port2.
+# column between the two bank stacks to levels of their own, cross u_port2
+# there and turn down in the channel between u_port2 and u_port3, whose
+# repeaters take the descent. They reach their pins along u_port3's south
+# edge. On the band, their last spans into u_port3 had to share the M6
+# levels within reach of the pins with the crossings bound for u_port2 (run
+# REL2 and trials T17 and T18: -180.2 to -410.4 ps on ing3_data).
+#
+# Above the banks, where they all ran from trial T19 to run T20b, each was
+# about 575 um long from its pin, and ing3_data's crossing took 385 ps at
+# global route (trial T21b). Below the banks the column has sites up to its
+# east edge, within one span of the channel beyond u_port2, and a path is
+# about 320 um long. But the band's 640 paths need more M6 than their 13
+# levels hold, and with all 216 descents on the levels above the band the
+# global route overflowed at u_port2's west edge and took ing3_data round
+# it (trial T21c: -416.8 ps). The ingress crossings, which come from top
+# pins, therefore take the levels just below the banks, and the descents
+# of the top's own logic keep the levels above them.
 set bank_edges [lsort -real [concat {*}[lmap bank $banks {list [lindex $bank 0] [lindex $bank 2]}]]]
 set rise_x [expr {([lindex $bank_edges 1] + [lindex $bank_edges end-1]) / 2.0}]
 foreach bank $banks {
@@ -614,8 +620,11 @@ foreach bank $banks {
 set descent_x [expr {($p2_east + $p3_west) / 2.0}]
 
 set bank_bottom [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 1}]]
-set descent_floor [expr {$band_floor + $trunk_step * $trunk_levels}]
-set descent_ceiling $bank_bottom
+set bank_top [tcl::mathfunc::max {*}[lmap bank $banks {lindex $bank 3}]]
+set low_ceiling [expr {$band_floor + $trunk_step * floor(($bank_bottom - $band_floor) / $trunk_step)}]
+set low_floor [expr {$band_floor + $trunk_step * $trunk_levels}]
+set descent_floor [expr {$band_floor + $trunk_step * ceil(($bank_top - $band_floor) / $trunk_step)}]
+set descent_ceiling [expr {$north_edge - $halo}]
 set port3 [$block findInst u_port3]
 
 proc descent_corners {x0 y0 x1 y1 trunk_y band_y} {
@@ -722,6 +731,7 @@ set count 0
 set descents 0
 set banded 0
 set spread 0
+set low_descents 0
 foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $roots]] {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -827,10 +837,17 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
       }
     }
     set descent [expr {!$north && $side eq "east" && $x0 < $p2_west && $port3_loads && !$other_loads}]
-    if {$descent} {
+    if {$descent && $pin_driver} {
+      set band_y [expr {$low_ceiling - $trunk_step * ($low_descents / $descent_wires)}]
+      if {$band_y < $low_floor} {
+        error "[$net getName]: no level left below the banks for the descent to u_port3"
+      }
+      set corners [descent_corners $x0 $y0 $x1 $y1 $trunk_y $band_y]
+      incr low_descents
+    } elseif {$descent} {
       set band_y [expr {$descent_floor + $trunk_step * ($descents / $descent_wires)}]
       if {$band_y > $descent_ceiling} {
-        error "[$net getName]: no level left below the banks for the descent to u_port3"
+        error "[$net getName]: no level left above the banks for the descent to u_port3"
       }
       set corners [descent_corners $x0 $y0 $x1 $y1 $trunk_y $band_y]
       incr descents
@@ -916,7 +933,10 @@ foreach inst [$block getInsts] {
 puts "Band paths below the banks: $banded on $trunk_levels levels"
 puts "Last repeaters spread before the south channel beyond the column: $spread"
 puts [format "Band rise to u_port3's levels at x = %.2f um, descent at x = %.2f um" $rise_x $descent_x]
-puts [format "Descent paths to u_port3: %d on %d levels from y = %.2f to %.2f um" \
+set low_levels [expr {($low_descents + $descent_wires - 1) / $descent_wires}]
+puts [format "Ingress descents to u_port3: %d on %d levels from y = %.2f down to %.2f um" \
+  $low_descents $low_levels $low_ceiling [expr {$low_ceiling - $trunk_step * ($low_levels - 1)}]]
+puts [format "Other descents to u_port3: %d on %d levels from y = %.2f to %.2f um" \
   $descents $descent_levels $descent_floor [expr {$descent_floor + $trunk_step * ($descent_levels - 1)}]]
 puts "Repeaters in the channel between u_port2 and u_port3: $channel_repeaters"
 set span_file [open $::env(BUILD_DIR)/reports/7_repeaters.txt w]

@@ -105,10 +105,10 @@ set trunk_step         2.16
 set trunk_levels       13
 
 # Crossings bound for u_port3 leave the band. They rise between the bank
-# stacks to levels between the band and the banks, cross u_port2 there and
-# turn down in the channel beside u_port3. The east-west buses need about
-# 110 um of M6 at seven free tracks a micron (run REL2), so a level takes
-# 15 paths.
+# stacks to levels of their own, below the banks for the ingress buses and
+# above them for the rest, cross u_port2 there and turn down in the channel
+# beside u_port3. The east-west buses need about 110 um of M6 at seven free
+# tracks a micron (run REL2), so a level takes 15 paths.
 set descent_wires      15
 
 # Registers placed by the egress pins: the slices, their resets and the
