@@ -25,7 +25,11 @@ proc register_tree_levels {root} {
     lappend levels $level
     set next {}
     foreach inst $level {
-      foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
         set load [$iterm getInst]
         if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
           lappend next $load
