@@ -16,11 +16,10 @@ the north edge, and power comes from bumps over the whole block.
 
 The figures in this document come from runs T6 for the top and P8 for the
 partition, the last pair analysed together here, unless another run is
-named. The partition of the present RTL is signed off in run P21b, whose
-figures are given where they replace P8's. The top was laid out on P21b's
-views in run T20b, whose detailed route did not converge, and its figures
-stand in the run record. The top is not signed off, and its next layout
-will change the timing, power and IR figures. Figures that rest on the SRAMs'
+named. The partition of the present RTL, in its present floorplan, is
+signed off in run P22, whose figures are given where they replace P8's. The
+top laid out on P22's views (run T22) is not signed off, and its figures
+stand in the run record. Figures that rest on the SRAMs'
 typical-only view are marked as estimates.
 
 1. Placement
@@ -286,14 +285,14 @@ test
 srp_port, workload  37.02 mW   0.106%     0.119%     0.3%       P8
 srp_port, memory    28.77 mW   0.106%     0.110%     0.3%       P8
 test
-srp_port, workload  41.97 mW   0.118%     0.124%     0.3%       P21b
-srp_port, memory    33.37 mW   0.100%     0.115%     0.3%       P21b
+srp_port, workload  41.96 mW   0.215%     0.196%     0.3%       P22
+srp_port, memory    33.38 mW   0.215%     0.196%     0.3%       P22
 test
 Sum, workload                  2.114%     1.891%     2.4%       T6 and P8
 Sum, memory test               2.113%     1.881%     2.4%       T6 and P8
 =================== ========== ========== ========== ========== ===========
 
-P21b's partition figures count each SRAM at its estimate and have not been
+P22's partition figures count each SRAM at its estimate and have not been
 analysed together with a top. The worst drop at the top lies in u_port3
 (14.1 mV on VDD). Note that the top's
 workload figure of T6 is understated. Its analysis took each partition at

@@ -1,0 +1,123 @@
+..
+   ===========================================================================
+   44_top_t22.rst : srp_top on P22, trials T21a to T21c and runs T22a, T22
+   ===========================================================================
+
+###############################################################
+T21a to T22: srp_top on the partition of the wider core
+###############################################################
+
+Trials T21a to T21c tried the top's changes after run T20b on views of
+partition run P22 written before it was routed. Runs T22a and T22 took the
+top on P22's final views, T22a at ca04855 and T22 at 89f87c3. Every run
+used four threads up to global route.
+
+1. Causes and changes
+=====================
+
+Each change below answers one of T20b's misses.
+
+* About 150 crossing repeaters of ``part_egr_data`` and ``part_dsc`` stood
+  at the column's south-east corner, where all 442 of T20b's router
+  violations lay. They were the last repeaters of band paths into the south
+  channel beyond the column. u_port2's south rows hold no site, so the
+  farthest site within a span was the column's east edge on the band's
+  lowest level for every such path. The last repeater of these paths now
+  takes one of the sites from which its load lies within a span, chosen by
+  multiples of the golden ratio, which spreads 433 of them over the
+  column's width. In T22's detailed placement 42 repeaters of these buses
+  stand between x = 286 and 292.46 um below y = 20 um, against 143 in
+  T20b's route stage database.
+* 307 top input pins drove their first crossing repeater 120 um away,
+  since ``buffer_ports`` leaves a pin that already drives a buffer alone
+  (T21a). With the ports' BUFx4 driver such spans reached 413.5 ps of slew
+  in T20b's sign-off. Each top input pin that starts a crossing now drives
+  a repeater beside it.
+* ``ing_valid``'s enable gate stood beside the top pin, and the gate and
+  two buffers behind it took 127 ps of ``ing3_valid``'s crossing in T20b.
+  The gates that feed ``ing_valid`` alone now stand in the channel below
+  the partition pin, their placement buffers are removed, and the nets
+  into them from the top pin and the enable become planned crossings.
+* The crossings to u_port3 ran above the banks, about 575 um from the pin,
+  and ``ing3_data``'s crossing took 385 ps at global route in T21b. T21c
+  and T22a moved all 216 of them to levels between the band and the banks,
+  about 320 um long. The band's 640 paths then had no room to spread, and
+  global route ended with overflow at u_port2's west edge. Since T22 the
+  145 ingress crossings take the ten levels just below the banks and the
+  other 70 keep the levels above them.
+* tck had no tree, and reached 26 of the TAP's registers at 77.8 ps of
+  clock slew at TT in T20b. The tree stage now builds one.
+* The tree stage's setup repair could remove buffers, unlike the repeater
+  and global route stages. It now keeps them.
+* After detailed routing, T20b's top registers came 52 ps after the
+  partitions' at SS. The routed ECO now moves the top's register tree to
+  the faster threshold voltage of the same footprint, a level at a time
+  from the root, until the gap is under 10 ps, and takes back a level that
+  overshoots.
+
+2. Stages up to global route
+============================
+
+The figures below are the flow's reports at SS in func mode. T21b and T21c
+used P22's clock tree views, whose latency is estimated on placement
+parasitics, and T22a and T22 its final views.
+
+================================== ========== ========== ========== ==========
+srp_top                            T21b       T21c       T22a       T22
+================================== ========== ========== ========== ==========
+u_port3 ingress descent levels     above the  below the  below the  below the
+                                   banks      banks      banks      banks,
+                                                                    others
+                                                                    above
+Repeaters inserted                 2,750      2,293      2,285      2,435
+Setup after the tree stage         -289.3 ps  -70.1 ps   -34.6 ps   -30.2 ps
+Setup TNS after the tree stage     -21,034 ps -110 ps    -49 ps     -182 ps
+First route, extra iterations      19         30         30, not    29
+                                                         ended
+Overflow after them                0          8          stopped    0
+Wire length                        637,709 um 661,884 um n/a        608,836 um
+Setup before repair                -153.1 ps  -271.3 ps  n/a        -57.4 ps
+================================== ========== ========== ========== ==========
+
+T21b, T21c and T22a were stopped in their global route stage. In T21c the
+electrical repair left ``u_port3/ing_data[84]`` at -416.8 ps, where the
+route had taken it round the overflow at u_port2's west edge.
+
+Before its repair, T22's worst path ran from ``ing3_data[58]`` through
+four repeaters, with 104.1 and 134.7 ps for its second and fourth
+stages::
+
+                      535.4  535.4   clock network delay (propagated)
+                      450.0  985.4 v input external delay
+     1    2.4   19.2    5.1  990.5 v ing3_data[58] (in)
+     1   37.8   21.0   26.2 1016.8 v crossing_ing3_data_58__1010/Y (BUFx12f_ASAP7_75t_L)
+     1    7.5   19.9  104.1 1120.9 v crossing_ing3_data_58__1011/Y (BUFx12f_ASAP7_75t_L)
+     1   45.5   18.0   30.8 1151.7 v crossing_ing3_data_58__1012/Y (BUFx12f_ASAP7_75t_L)
+     1   15.4   24.0  134.7 1286.4 v crossing_ing3_data_58__1013/Y (BUFx12f_ASAP7_75t_L)
+                71.8   22.1 1308.4 v u_port3/ing_data[58] (srp_port)
+                      222.3 1222.3   clock network delay (propagated)
+                       58.7 1251.0   library setup time
+                            -57.4   slack (VIOLATED)
+
+The top's registers had a mean arrival of 503.2 ps at SS and the
+partitions' 511.2 to 516.3 ps, a spread of 69.4 ps. The wire of this path's
+second span carried 37.8 fF and of its fourth 45.5 fF. At M6's 0.176
+fF/um that is about 215 and 258 um of wire, about twice the distance of 119
+and 117 um between the repeaters. Where the global route took these spans
+was not looked into.
+
+The stage's two repair rounds held SS setup at -57.4 ps on that path
+(they found no move on it) and cut the TNS. At the end of the stage T22
+gave the figures below, with T20b's.
+
+============================== =========== ===========
+srp_top, SS unless named       T20b        T22
+============================== =========== ===========
+After the stage, SS setup WNS  -104.2 ps   -59.4 ps
+After the stage, SS setup TNS  -989 ps     -332 ps
+After the stage, FF setup WNS  +162.4 ps   +151.1 ps
+Hold WNS, SS and FF            +17.4,      +19.2,
+                               +10.7 ps    +12.4 ps
+Register spread, SS            69.0 ps     68.1 ps
+Overflow after the stage       0           0
+============================== =========== ===========
