@@ -12,6 +12,11 @@ partition run P22 written before it was routed. Runs T22a and T22 took the
 top on P22's final views, T22a at ca04855 and T22 at 89f87c3. Every run
 used four threads up to global route.
 
+.. image:: img/44_top_t22.png
+
+The picture is T22's final top, whose detailed route was stopped with
+1,498 violations left.
+
 1. Causes and changes
 =====================
 
@@ -121,3 +126,97 @@ Hold WNS, SS and FF            +17.4,      +19.2,
 Register spread, SS            69.0 ps     68.1 ps
 Overflow after the stage       0           0
 ============================== =========== ===========
+
+3. Detailed route
+=================
+
+T22's detailed route ran with the router's full schedule at 14 threads.
+The counts after each pass are given below, with T20b's.
+
+====== =========== ===========
+Pass   T20b        T22
+====== =========== ===========
+0      18,420      17,799
+1      4,021       5,044
+2      3,589       4,159
+3      1,629       2,316
+4      1,148       1,970
+5      1,051       1,844
+====== =========== ===========
+
+The report of the sixth pass put 1,686 of the 1,844 markers in x = 280 to
+300 um, y = 0 to 20 um, and 1,203 of them in x = 290 to 294 um, on M2 to
+M4 (shorts and end-of-line keep-outs above all). The nets named most often
+are again the outputs of ``part_egr_data``'s and ``part_dsc``'s crossing
+repeaters (1,231 of the markers' sources), then the egress slices' own nets
+and the south tree's leaves. So the spread of the last repeaters did not
+clear the corner. T22's detailed placement shows why: egr0's slice, about
+480 registers with their gates, fills the channel from x = 277 to 330 um
+at every row, the band's paths fall into it from x = 292.46 um east, and
+u_port2's ingress pins above it take the crossings of ``ing2`` there,
+while the channel under the column west of x = 277 um stands nearly empty.
+The route was stopped in its seventh pass and run again with
+``DETAILED_ROUTE_END_ITERATION=8`` at 14 threads, so that the database
+could be taken through the routed ECO and the final stage. The second run
+repeated the first's counts and ended after nine passes with 1,748 after
+the eighth and 1,498 after the ninth.
+
+5. Routed ECO and final stage
+=============================
+
+The routed ECO found the top's registers 15.4 ps after the partitions'
+(midpoints of their arrivals at SS), moved the first level of the register
+tree (``clk_registers``) to LVT, which left 8.1 ps, and stopped under its
+10 ps tolerance. It swapped three more cells for setup. The final stage's
+report gave SS setup -93.6 ps on ``ing0_ready`` and hold misses of 11.6 ps
+at SS and 7.7 ps at FF on inputs (``tid_slot[5]``, ``egr2_ready``), with
+28 pins over the 320 ps slew limit, none of them at a crossing's first
+repeater.
+
+That report reads the SDC before the extracted parasitics, so the register
+that the port budgets count from was chosen on unrouted wires. The input
+paths counted from 438.8 ps at SS, where the top's registers' mean was
+503.8 ps. A session that read the final SPEF first and the SDC after it
+counted them from 503.0 ps and gave the figures below.
+
+=============================== ============== ==============
+srp_top, func                   Final stage    SDC after SPEF
+=============================== ============== ==============
+SS setup WNS                    -93.6 ps       -75.4 ps
+SS setup TNS                    -315 ps        -994 ps
+Worst ``ing3_data``             -45.5 ps       -75.4 ps
+Worst ``ing3_valid``            n/a            -28.1 ps
+Worst ``ing0_ready``            -93.6 ps       -63.7 ps
+Hold WNS, SS                    -11.6 ps       +11.9 ps
+Hold WNS, FF                    -7.7 ps        +8.5 ps
+=============================== ============== ==============
+
+T22 was not signed off, and the own checks did not run on its netlist.
+
+6. Next
+=======
+
+* The column's south-east corner still holds the router's markers. The
+  channel from x = 277 to 330 um carries egr0's whole slice under u_port2's
+  ingress pins, and spreading the slice west (T23a) overflowed the global
+  route and lost timing. The slice or the crossings into u_port2's ingress
+  pins need another place.
+* ``ing3_data`` misses by 75.4 ps. Global route took its descent spans
+  over about twice the distance between their repeaters.
+* ``ing0_ready`` misses by 63.7 ps on its path from the command count
+  beside egr0's pins to ingress port 0's ready across the die.
+* The routed ECO and the final stage must read the SDC again once the
+  extracted parasitics are in.
+
+4. Trial T23a: egr0's slice over the column's channel
+=====================================================
+
+Trial T23a spread egr0's slice registers west over 0.4 of its pins' span,
+so that its west half stood under the column, where its paths from the
+west end on the south trunk instead of falling from the band. It ran from
+the repeater stage on P22's final views. Detailed placement filled the
+channel from x = 260 to 330 um at a lower density, but the global route
+ended with 8 overflows after 30 extra iterations (at x = 217 to 229 and
+292 to 299 um), and SS setup before the stage's repair was -311.0 ps with
+a TNS of -85.8 ns, against T22's -57.4 ps and -0.78 ns. The trial was
+stopped there and the change was not kept.
