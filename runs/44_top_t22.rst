@@ -161,7 +161,7 @@ could be taken through the routed ECO and the final stage. The second run
 repeated the first's counts and ended after nine passes with 1,748 after
 the eighth and 1,498 after the ninth.
 
-5. Routed ECO and final stage
+4. Routed ECO and final stage
 =============================
 
 The routed ECO found the top's registers 15.4 ps after the partitions'
@@ -191,24 +191,39 @@ Hold WNS, SS                    -11.6 ps       +11.9 ps
 Hold WNS, FF                    -7.7 ps        +8.5 ps
 =============================== ============== ==============
 
-T22 was not signed off, and the own checks did not run on its netlist.
+5. Sign-off
+===========
 
-6. Next
-=======
+``signoff run signoff/srp_top.toml --record -j 7`` and the same for
+srp_top_mbist ran side by side on T22's final database at 6a8e534, with
+P22's sign-off runs beside them. The items that fail or stay open are
+listed below. Hold passed in every mode (+51.2 ps at SS, +21.2 ps at FF),
+and so did tck's clock slew, power, IR, the grid, the gate-level, bench,
+equivalence, crossing and mutant checks.
 
-* The column's south-east corner still holds the router's markers. The
-  channel from x = 277 to 330 um carries egr0's whole slice under u_port2's
-  ingress pins, and spreading the slice west (T23a) overflowed the global
-  route and lost timing. The slice or the crossings into u_port2's ingress
-  pins need another place.
-* ``ing3_data`` misses by 75.4 ps. Global route took its descent spans
-  over about twice the distance between their repeaters.
-* ``ing0_ready`` misses by 63.7 ps on its path from the command count
-  beside egr0's pins to ingress port 0's ready across the die.
-* The routed ECO and the final stage must read the SDC again once the
-  extracted parasitics are in.
+=========== ===============================================================
+Check       srp_top and srp_top-mbist
+=========== ===============================================================
+slack       SS setup -82.1 ps from ``ing3_data[58]`` (49 of 8,627
+            endpoints, 1.19 ns), output setup -57.1 ps to ``ing0_ready``;
+            in capture mode rst_n misses setup by 884.8 ps, output setup
+            by 908.4 ps and recovery by 58.7 ps
+electrical  28 pins over the slew limit at SS and 1 at TT (worst
+            ``_17286_/Y``, 375.9 ps)
+clocks      port skew 56.1 ps against 50 ps at ``u_reset.port_rst_n[3]``
+            (447.8 ps against the mean of 503.8 ps at SS)
+routing     the router's 1,498 violations
+lvs         54 shorts, from the router's violations
+=========== ===============================================================
 
-4. Trial T23a: egr0's slice over the column's channel
+The top's IR drop, with each SRAM and partition copy at its estimate, is
+1.63% on VDD and 1.66% on VSS in the workload and 1.56% and 1.57% in the
+memory test, within the top's 2.1% share. ``make check-final-top`` passed
+on T22's final database (16 chains of 2,710 to 2,712 flip-flops, scan wire
+3.23%). The flat timing, flat clock skew, IR split and netlist simulations
+of T22 and P22 were not run.
+
+6. Trial T23a: egr0's slice over the column's channel
 =====================================================
 
 Trial T23a spread egr0's slice registers west over 0.4 of its pins' span,
@@ -220,3 +235,20 @@ ended with 8 overflows after 30 extra iterations (at x = 217 to 229 and
 292 to 299 um), and SS setup before the stage's repair was -311.0 ps with
 a TNS of -85.8 ns, against T22's -57.4 ps and -0.78 ns. The trial was
 stopped there and the change was not kept.
+
+7. Next
+=======
+
+* The column's south-east corner still holds the router's markers. The
+  channel from x = 277 to 330 um carries egr0's whole slice under u_port2's
+  ingress pins, and spreading the slice west (T23a) overflowed the global
+  route and lost timing. The slice or the crossings into u_port2's ingress
+  pins need another place.
+* ``ing3_data`` misses by 82.1 ps in sign-off. Global route took its
+  descent spans over about twice the distance between their repeaters.
+* ``ing0_ready`` misses by 57.1 ps on its path from the command count
+  beside egr0's pins to ingress port 0's ready across the die.
+* The reset registers ``u_reset.port_rst_n`` are clocked 56 ps before the
+  mean of the port registers, 6 ps outside the port skew limit.
+* The routed ECO and the final stage must read the SDC again once the
+  extracted parasitics are in.
