@@ -214,14 +214,29 @@ clocks      port skew 56.1 ps against 50 ps at ``u_reset.port_rst_n[3]``
             (447.8 ps against the mean of 503.8 ps at SS)
 routing     the router's 1,498 violations
 lvs         54 shorts, from the router's violations
+drc         180 violations of M4, M5 and M6 spacing, V4 to V6 spacing and
+            M4 bends, all within x = 289.9 to 305.0 um and y = 0.2 to
+            12.2 um
 =========== ===============================================================
+
+Both runs ended with these items open, since each has its row in
+signoff/pending::
+
+   SIGNOFF OPEN srp_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL srp_top-mbist (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+srp_top-mbist's record check failed because its row in signoff/pending,
+written when T20b's run had not recorded its figures, no longer named a
+miss. The row was removed after the run.
 
 The top's IR drop, with each SRAM and partition copy at its estimate, is
 1.63% on VDD and 1.66% on VSS in the workload and 1.56% and 1.57% in the
-memory test, within the top's 2.1% share. ``make check-final-top`` passed
-on T22's final database (16 chains of 2,710 to 2,712 flip-flops, scan wire
-3.23%). The flat timing, flat clock skew, IR split and netlist simulations
-of T22 and P22 were not run.
+memory test, within the top's 2.1% share, and ``make check-ir-split``
+passed with sums of 1.843% and 1.856% (workload) and 1.777% and 1.762%
+(memory test) against 2.4%. ``make check-final-top`` passed on T22's final
+database (16 chains of 2,710 to 2,712 flip-flops, scan wire 3.23%). The
+flat timing, flat clock skew and netlist simulations of T22 and P22 were
+not run.
 
 6. Trial T23a: egr0's slice over the column's channel
 =====================================================

@@ -31,37 +31,39 @@ srp_port-mbist,setup_slack_ns,0.003881
 srp_port-mbist,synth_cells,74416
 srp_port-mbist,timed_endpoints,91755
 srp_port-mbist,wire_length_um,551121
-srp_top,bench_descriptor_latency_cycles,12
+srp_top,bench_descriptor_latency_cycles,13
 srp_top,bench_ingress_beats_per_1000_cycles,1000
-srp_top,bench_mbist_window_end_ns,6853
-srp_top,bench_mbist_window_start_ns,4853
-srp_top,cell_area_um2,2122.79
+srp_top,bench_mbist_window_end_ns,9753
+srp_top,bench_mbist_window_start_ns,7753
+srp_top,cell_area_um2,3942.24
 srp_top,core_area_um2,135829
 srp_top,die_area_um2,136618
-srp_top,excepted_endpoints,672
-srp_top,exceptions,41
-srp_top,hold_slack_ns,-0.010344
-srp_top,max_delays_ns,11
+srp_top,die_aspect,2
+srp_top,excepted_endpoints,324
+srp_top,exceptions,36
+srp_top,hold_slack_ns,0.008349
+srp_top,max_delays_ns,1
 srp_top,period_ns,1
-srp_top,power_mw,134.153
-srp_top,setup_slack_ns,-0.294686
-srp_top,synth_cells,10515
-srp_top,timed_endpoints,22904
-srp_top,wire_length_um,505303
-srp_top-mbist,bench_descriptor_latency_cycles,12
+srp_top,power_mw,193.746
+srp_top,setup_slack_ns,-0.908441
+srp_top,synth_cells,18696
+srp_top,timed_endpoints,42534
+srp_top,wire_length_um,543037
+srp_top-mbist,bench_descriptor_latency_cycles,13
 srp_top-mbist,bench_ingress_beats_per_1000_cycles,1000
 srp_top-mbist,bench_mbist_window_end_ns,10133
 srp_top-mbist,bench_mbist_window_start_ns,8133
-srp_top-mbist,cell_area_um2,2122.79
+srp_top-mbist,cell_area_um2,3942.24
 srp_top-mbist,core_area_um2,135829
 srp_top-mbist,die_area_um2,136618
-srp_top-mbist,excepted_endpoints,672
-srp_top-mbist,exceptions,41
-srp_top-mbist,hold_slack_ns,-0.010344
-srp_top-mbist,max_delays_ns,11
+srp_top-mbist,die_aspect,2
+srp_top-mbist,excepted_endpoints,324
+srp_top-mbist,exceptions,36
+srp_top-mbist,hold_slack_ns,0.008349
+srp_top-mbist,max_delays_ns,1
 srp_top-mbist,period_ns,1
-srp_top-mbist,power_mw,130.775
-srp_top-mbist,setup_slack_ns,-0.294686
-srp_top-mbist,synth_cells,10515
-srp_top-mbist,timed_endpoints,22904
-srp_top-mbist,wire_length_um,505303
+srp_top-mbist,power_mw,154.143
+srp_top-mbist,setup_slack_ns,-0.908441
+srp_top-mbist,synth_cells,18696
+srp_top-mbist,timed_endpoints,42534
+srp_top-mbist,wire_length_um,543037
