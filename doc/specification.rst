@@ -775,8 +775,11 @@ in the channel below the partition pin. West of the column it runs
 along the south channel. East of the column it runs on M6 over the
 partitions' south rows, and leaves the south channel's east half to the
 egress slices. Crossings bound for u_port3 alone rise between the bank
-stacks to M6 levels above the banks and turn down in the channel between
-u_port2 and u_port3, which adds 280 to 390 um (trial T19). Egress ends in the register slice of each port beside its egress pins
+stacks to M6 levels of their own and turn down in the channel between
+u_port2 and u_port3. The ingress buses take the levels just below the
+banks, about 320 um from pin to pin, and the top's other nets to u_port3
+the levels above them, which add 280 to 390 um (trial T19). Egress ends in
+the register slice of each port beside its egress pins
 (section 3.1), so an egress budget is the top's path from the partition pin
 to a slice register, or from a slice's ready register to the partition pin,
 and the worst copy is u_port0. The figures were taken from a placed top with
