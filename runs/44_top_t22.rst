@@ -235,9 +235,10 @@ memory test, within the top's 2.1% share, and ``make check-ir-split``
 passed with sums of 1.843% and 1.856% (workload) and 1.777% and 1.762%
 (memory test) against 2.4%. ``make check-final-top`` passed on T22's final
 database (16 chains of 2,710 to 2,712 flip-flops, scan wire 3.23%), and
-``make sim-xcheck-top`` passed on T22's and P22's netlists (922 cycles, no
-unknown control output). The flat timing and flat clock skew checks and the
-top's scan shift and memory-test simulations were not run on them.
+``make sim-xcheck-top`` (922 cycles, no unknown control output) and ``make
+sim-scan-top`` (16 chains of 2,710 to 2,712 flip-flops) passed on T22's and
+P22's netlists. The flat timing and flat clock skew checks and the top's
+memory-test simulation were not run on them.
 
 6. Trial T23a: egr0's slice over the column's channel
 =====================================================
