@@ -140,6 +140,34 @@ puts "Crossing nets found: [dict size $roots]"
 # (run T20b). The gates that feed ing_valid alone go to the channel below
 # the partition pin, and the nets into them, from the top pin and from the
 # enable, become the crossings.
+# The gates of a dict whose outputs reach only other gates of it and loads
+# that the command prefix accepts; the dict's values are kept
+proc exclusive_gates {gates accepts} {
+  set pruned 1
+  while {$pruned} {
+    set pruned 0
+    foreach gate [dict keys $gates] {
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set outside [llength [[$output getNet] getBTerms]]
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $gates [$load getInst]] && ![{*}$accepts $load]} {
+            set outside 1
+          }
+        }
+        if {$outside} {
+          dict unset gates $gate
+          set pruned 1
+          break
+        }
+      }
+    }
+  }
+  return $gates
+}
+
 set valid_gates [dict create]
 set gate_row [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_y [expr {$partition_south - round(($macro_halo + 0.5) * $dbu) - $gate_row}]
@@ -149,28 +177,7 @@ foreach partition $partitions {
   foreach gate [logic_cone [list [$pin getNet]] backward] {
     dict set cone $gate 1
   }
-  set pruned 1
-  while {$pruned} {
-    set pruned 0
-    foreach gate [dict keys $cone] {
-      foreach output [$gate getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-          continue
-        }
-        set outside [llength [[$output getNet] getBTerms]]
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && $load ne $pin && ![dict exists $cone [$load getInst]]} {
-            set outside 1
-          }
-        }
-        if {$outside} {
-          dict unset cone $gate
-          set pruned 1
-          break
-        }
-      }
-    }
-  }
+  set cone [exclusive_gates $cone [list apply {{pin load} {expr {$load eq $pin}}} $pin]]
   # Buffers that placement left in the cone would stand idle beside the
   # pin: two BUFx6f there took 38 ps of ing3_valid (trial T21b).
   foreach gate [dict keys $cone] {
@@ -390,30 +397,8 @@ foreach inst [dict keys $slice_set] {
     dict lappend fed_registers $gate [$inst getLocation]
   }
 }
-set pruned 1
-while {$pruned} {
-  set pruned 0
-  foreach gate [dict keys $fed_registers] {
-    foreach pin [$gate getITerms] {
-      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
-        continue
-      }
-      set outside [llength [[$pin getNet] getBTerms]]
-      foreach load [[$pin getNet] getITerms] {
-        set load_inst [$load getInst]
-        if {[$load isInputSignal] && ![dict exists $fed_registers $load_inst]
-            && ![dict exists $slice_set $load_inst]} {
-          set outside 1
-        }
-      }
-      if {$outside} {
-        dict unset fed_registers $gate
-        set pruned 1
-        break
-      }
-    }
-  }
-}
+set fed_registers [exclusive_gates $fed_registers \
+  [list apply {{slices load} {dict exists $slices [$load getInst]}} $slice_set]]
 
 # The gates after a slice register that lead only to a partition, such as
 # the inverter on a ready register's QN, go beside that register. Left in
