@@ -1153,6 +1153,19 @@ slowest port over the sustained window, which must be 1000. Only the latency
 run prints ``FIGURE descriptor_latency_cycles N``, the largest latency seen,
 which must be 15 or fewer.
 
+The bench takes the extractor's slot count S from ``+field_slots`` (4 when it
+is not given), since it cannot read the parameter of the partitions. A beat
+holds four header words and a slot takes one a cycle (section 1.2), so a
+beat spends at most ceil(4/S) cycles in the extractor. In the full-rate
+phase of each of the latency, short_segments, misaligned and install runs,
+ready may therefore fall for at most ceil(4/S) - 1 cycles in a row
+while a beat is offered, which is never at four slots, and the workload's
+slowest port must accept at least 1000 / ceil(4/S) beats in its 1000-cycle
+window. CI also runs every bench run with the partition built at
+FIELD_SLOTS 2 and at 3 (``make ci-slots``). There the workload's rate under
+1000 beats and the latency run's latency over 15 cycles are listed misses,
+since only four slots keep to them, and every other error fails the run.
+
 9.2 Sign-off
 ------------
 

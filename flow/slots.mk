@@ -17,16 +17,33 @@ SLOTS_BENCH  := $(call slots_json,['bench']['files'])
 SLOTS_TESTS  := $(patsubst +test=%,%,$(call slots_json,['bench']['plusargs']))
 SLOTS_MODELS := tb/sram_fault_pkg.sv tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 
-# Rate and latency misses expected below four slots, because a header beat
-# then takes two cycles in the extractor. Every other error fails the run.
-SLOTS_RATE_ERRORS := slowest port accepted [0-9]+ beats per 1000 cycles$$|dropped ready for [0-9]+ cycles at full rate$$|descriptor latency [0-9]+ cycles exceeds [0-9]+$$
+# Below four slots a header beat takes two cycles in the extractor, so the
+# workload's rate under 1000 beats per 1000 cycles and the latency run's
+# latency over 15 cycles are expected misses, listed in the summary. The
+# bench, told the slot count by +field_slots, fails a run where ready falls
+# for longer than the slots allow at full rate or where the workload's rate
+# falls under one beat in ceil(4/S) cycles (Specification, section 9.1);
+# those errors and every other one fail the run.
+SLOTS_RATE_ERRORS := slowest port accepted [0-9]+ beats per 1000 cycles$$|descriptor latency [0-9]+ cycles exceeds [0-9]+$$
 
-.PHONY: bench-slots equiv-slots
+.PHONY: bench-slots ci-slots equiv-slots
 .PRECIOUS: $(SLOTS_OUT)/fs%/srp_port.sv $(SLOTS_OUT)/fs%/obj/Vsrp_tb
 
-bench-slots: $(foreach slots,$(SLOTS_VALUES),$(SLOTS_OUT)/fs$(slots)/verdict) equiv-slots
+bench-slots: ci-slots equiv-slots
+
+# The bench at each value, which CI runs. It fails unless every value has a
+# passing verdict line for every run of the partition's bench.
+ci-slots: $(foreach slots,$(SLOTS_VALUES),$(SLOTS_OUT)/fs$(slots)/verdict)
+	@test $(words $(SLOTS_TESTS)) -gt 0 || { echo "bench-slots: no bench run listed in $(SLOTS_DESIGN)"; exit 1; }
 	@cat $(foreach slots,$(SLOTS_VALUES),$(SLOTS_OUT)/fs$(slots)/summary.txt)
-	@! grep -l FAIL $(foreach slots,$(SLOTS_VALUES),$(SLOTS_OUT)/fs$(slots)/verdict)
+	@for slots in $(SLOTS_VALUES); do \
+	  verdict=$(SLOTS_OUT)/fs$$slots/verdict; \
+	  passed=$$(grep -Ec '^[a-z_0-9]+ PASS' $$verdict || true); \
+	  if [ "$$passed" != $(words $(SLOTS_TESTS)) ]; then \
+	    echo "bench-slots: FIELD_SLOTS $$slots passed $$passed of $(words $(SLOTS_TESTS)) runs"; exit 1; \
+	  fi; \
+	done
+	@echo "bench-slots: every run passes at FIELD_SLOTS $(SLOTS_VALUES)"
 
 # ----------------------------------------------------------------------------
 # Bench at one FIELD_SLOTS value
@@ -53,7 +70,7 @@ $(SLOTS_OUT)/fs%/verdict: $(SLOTS_OUT)/fs%/obj/Vsrp_tb FORCE
 	for test in $(SLOTS_TESTS); do \
 	  log=$(SLOTS_OUT)/fs$*/$$test.log; \
 	  status=0; \
-	  timeout 300 $< +test=$$test +period_ns=1.0 > $$log 2>&1 || status=$$?; \
+	  timeout 300 $< +test=$$test +period_ns=1.0 +field_slots=$* > $$log 2>&1 || status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  printed=$$(grep -c '^ERROR' $$log || true); \
 	  counted=$$(sed -n 's/^\([0-9]*\) errors$$/\1/p' $$log | tail -1); \

@@ -46,8 +46,8 @@ FIELD_SLOTS Workload (beats per 1000 cycles) Latency (cycles)
 =========== ================================ ================
 
 Only 4 holds the rate, so FIELD_SLOTS stays 4. ``make bench-slots`` builds
-the bench at 2 and 3 and lists their rate and latency misses without failing
-on them. The latency run gives 17 cycles at 3 slots as well.
+the bench at 2 and 3 and lists their rate and latency misses; section 2.2
+gives the bounds on the rate that it checks at those values. The latency run gives 17 cycles at 3 slots as well.
 
 2.1 Bubbles lost in stalls
 --------------------------
@@ -110,6 +110,46 @@ falls by one channel every 50 cycles, and the phase got 300 more installs
 after its first 700. At four slots the search ends at the same edge as
 before, and the resets run prints the same lines. At 2 and 3 slots it finds
 an edge with all four data channels offering, and every bench run passes.
+
+2.2 Rate bounds below four slots
+--------------------------------
+
+The bench takes the slot count from ``+field_slots``, which ``make
+ci-slots`` passes from the same value that it writes into the copy of
+srp_port.sv. A beat then takes at most ceil(4/S) cycles, so in a full-rate
+phase ready may fall for at most ceil(4/S) - 1 cycles in a row, and the
+workload's slowest port must accept at least 1000 / ceil(4/S) beats per
+1000 cycles (Specification, section 9.1). At 2 and 3 slots both bounds are
+one cycle and 500 beats. CI runs ``make ci-slots`` beside its other lines.
+
+The bounds were run on the RTL of commit 8fd5b1f, and then on a scratch copy
+of it in which field_extractor's pass counter counts down instead of up
+(``walk_pass - 2'd1``), so that a header beat takes four passes instead of
+two. At four slots the change makes no difference, since there is one pass.
+
+=========== ================================== ==================================
+FIELD_SLOTS RTL of 8fd5b1f                     Pass counter counting down
+=========== ================================== ==================================
+2           12 of 12 runs pass; workload 694   7 of 12 runs pass; workload 351
+            beats, latency 18 cycles, ready    beats, latency 28 cycles, ready
+            low at most 1 cycle in a row       low 3 cycles in a row in each
+                                               full-rate phase
+3           12 of 12 runs pass; workload 694   7 of 12 runs pass; workload 353
+            beats, latency 18 cycles, ready    beats, latency 28 cycles, ready
+            low at most 1 cycle in a row       low 3 cycles in a row
+=========== ================================== ==================================
+
+The five failing runs with the counting-down counter are workload (rate
+under 500 beats), latency, short_segments, misaligned and install (ready low
+3 cycles in a row). The check of the run count was also seen to fail: with
+one verdict line removed, ``make ci-slots`` stopped with "FIELD_SLOTS 3
+passed 11 of 12 runs", and a bench given ``+field_slots=5`` fails at once.
+
+Not covered: the latency run's latency stays a listed miss below four slots
+with no bound of its own, so a change that only delays descriptors there
+shows only in its figure; and the bench cannot compare ``+field_slots`` with
+the parameter that the partitions were built with, which only the make rule
+keeps equal.
 
 3. Breakdown by unit and cell kind
 ==================================

@@ -65,6 +65,13 @@ module srp_tb;
   localparam int EDGE_HELD         = 24;
   localparam int COMMAND_LIMIT     = 4;
 
+  // A beat holds four header words, and the field extractor takes one header
+  // word per slot a cycle (Specification, sections 1.2 and 1.3), so a beat
+  // takes at most ceil(4 / FIELD_SLOTS) cycles. The bench cannot read the
+  // parameter of the partitions, so +field_slots gives it; the partition's
+  // planned value of 4 is the default.
+  localparam int HEADER_WORDS      = 4;
+
   // ==========================================================================
   // Clocks and design
   // ==========================================================================
@@ -261,6 +268,10 @@ module srp_tb;
   longint descriptor_last  [4];
 
   int     stall_cycles   [4];
+  int     stall_run      [4];
+  int     stall_longest  [4];
+  int     field_slots;
+  int     beat_cycles;
   int     stop_run       [4];
   logic   stop_seen      [4];
   int     window_beats   [4];
@@ -524,8 +535,12 @@ module srp_tb;
       int index;
       index = port * INGRESS_DEPTH + ingress_pointer[port];
       if (ing_valid[port] && !ing_ready[port]) begin
-        if (phase_flags & FLAG_STRICT_RATE)
+        if (phase_flags & FLAG_STRICT_RATE) begin
           stall_cycles[port]++;
+          stall_run[port]++;
+          if (stall_run[port] > stall_longest[port])
+            stall_longest[port] = stall_run[port];
+        end
         stop_run[port]++;
         if (stop_run[port] >= STOP_RUN && in_stall_window(port))
           stop_seen[port] = 1'b1;
@@ -535,8 +550,10 @@ module srp_tb;
         if (stop_run[port] == READY_LOW_LIMIT && egress_mode == EGRESS_READY && phase_action == ACTION_NONE)
           fail($sformatf("ingress %0d: ready low for %0d cycles with a beat offered and every egress ready",
                          port, READY_LOW_LIMIT));
-      end else
+      end else begin
         stop_run[port] = 0;
+        stall_run[port] = 0;
+      end
 
       if (window_open) begin
         if (ing_valid[port] && ing_ready[port])
@@ -1450,6 +1467,8 @@ module srp_tb;
       descriptor_first[port] = 0;
       descriptor_last[port] = -1;
       stall_cycles[port] = 0;
+      stall_run[port] = 0;
+      stall_longest[port] = 0;
       stop_run[port] = 0;
       stop_seen[port] = 1'b0;
       window_beats[port] = 0;
@@ -1497,6 +1516,13 @@ module srp_tb;
       seed = seed * 31 + int'(test_name[i]);
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    field_slots = 4;
+    if ($value$plusargs("field_slots=%d", field_slots)) begin
+    end
+    if (field_slots < 2 || field_slots > HEADER_WORDS)
+      fail($sformatf("+field_slots=%0d is outside the accepted 2 to 4", field_slots));
+    beat_cycles = (HEADER_WORDS + field_slots - 1) / field_slots;
+    $display("field-extract slots %0d: a beat takes at most %0d cycles", field_slots, beat_cycles);
     foreach (random_state[i])
       random_state[i] = 32'h9E3779B9 ^ (seed * (i + 7)) | 1;
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -1560,6 +1586,8 @@ module srp_tb;
     hold_cycle = -1;
     for (int port = 0; port < 4; port++) begin
       stall_cycles[port] = 0;
+      stall_run[port] = 0;
+      stall_longest[port] = 0;
       stop_seen[port] = 1'b0;
     end
     phase_start = cycle;
@@ -1688,13 +1716,22 @@ module srp_tb;
         fail($sformatf("phase %0d has unknown action %0d", phase, action));
     endcase
 
+    // At four slots no beat is held. Below four a header beat takes up to
+    // beat_cycles cycles, so ready may fall for at most beat_cycles - 1
+    // cycles in a row while a beat is offered.
     if (phase_flags & FLAG_STRICT_RATE)
       for (int port = 0; port < 4; port++) begin
-        if (stall_cycles[port] != 0)
+        if (beat_cycles == 1 && stall_cycles[port] != 0)
           fail($sformatf("phase %0d: ingress %0d dropped ready for %0d cycles at full rate",
                          phase, port, stall_cycles[port]));
-        else
+        else if (stall_longest[port] > beat_cycles - 1)
+          fail($sformatf("phase %0d: ingress %0d dropped ready for %0d cycles in a row at full rate, over the %0d that %0d slots allow",
+                         phase, port, stall_longest[port], beat_cycles - 1, field_slots));
+        else if (beat_cycles == 1)
           $display("phase %0d: ingress %0d accepted every offered beat", phase, port);
+        else
+          $display("phase %0d: ingress %0d accepted every offered beat within %0d cycles (%0d cycles with ready low, at most %0d in a row)",
+                   phase, port, beat_cycles, stall_cycles[port], stall_longest[port]);
       end
     if (phase_flags & FLAG_STOP_CHECK)
       for (int port = 0; port < 4; port++)
@@ -1735,6 +1772,9 @@ module srp_tb;
     $display("FIGURE ingress_beats_per_1000_cycles %0d", slowest);
     if (slowest < 1000)
       fail($sformatf("slowest port accepted %0d beats per 1000 cycles", slowest));
+    if (slowest * beat_cycles < 1000)
+      fail($sformatf("slowest port accepted %0d beats per 1000 cycles, under one beat in %0d cycles, which %0d slots allow",
+                     slowest, beat_cycles, field_slots));
   endtask
 
   // Watchdog
