@@ -6,9 +6,9 @@ CI_OUT := build/ci
 # ----------------------------------------------------------------------------
 # Function, flow and early sign-off side by side
 # ----------------------------------------------------------------------------
-# The function checks take 4 cores, the flow 8 and the partition's bench at
-# two and three field-extract slots 2, so the three lines of work run
-# together within the machine's 15 cores.
+# The function checks take 4 cores, the flow 8, and the bench with the
+# partition built at two and three field-extract slots 2, so the three lines
+# of work run together within the machine's 15 cores.
 .PHONY: ci ci-function ci-flow ci-bench-slots
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-bench-slots
