@@ -1716,22 +1716,17 @@ module srp_tb;
         fail($sformatf("phase %0d has unknown action %0d", phase, action));
     endcase
 
-    // At four slots no beat is held. Below four a header beat takes up to
-    // beat_cycles cycles, so ready may fall for at most beat_cycles - 1
-    // cycles in a row while a beat is offered.
+    // A beat takes up to beat_cycles cycles, so ready may fall for at most
+    // beat_cycles - 1 cycles in a row while a beat is offered: never at four
+    // slots.
     if (phase_flags & FLAG_STRICT_RATE)
       for (int port = 0; port < 4; port++) begin
-        if (beat_cycles == 1 && stall_cycles[port] != 0)
-          fail($sformatf("phase %0d: ingress %0d dropped ready for %0d cycles at full rate",
-                         phase, port, stall_cycles[port]));
-        else if (stall_longest[port] > beat_cycles - 1)
-          fail($sformatf("phase %0d: ingress %0d dropped ready for %0d cycles in a row at full rate, over the %0d that %0d slots allow",
-                         phase, port, stall_longest[port], beat_cycles - 1, field_slots));
-        else if (beat_cycles == 1)
-          $display("phase %0d: ingress %0d accepted every offered beat", phase, port);
+        if (stall_longest[port] > beat_cycles - 1)
+          fail($sformatf("phase %0d: ingress %0d dropped ready for %0d cycles at full rate, %0d in a row, over the %0d that %0d slots allow",
+                         phase, port, stall_cycles[port], stall_longest[port], beat_cycles - 1, field_slots));
         else
-          $display("phase %0d: ingress %0d accepted every offered beat within %0d cycles (%0d cycles with ready low, at most %0d in a row)",
-                   phase, port, beat_cycles, stall_cycles[port], stall_longest[port]);
+          $display("phase %0d: ingress %0d accepted every offered beat (%0d cycles with ready low, at most %0d in a row, %0d allowed at %0d slots)",
+                   phase, port, stall_cycles[port], stall_longest[port], beat_cycles - 1, field_slots);
       end
     if (phase_flags & FLAG_STOP_CHECK)
       for (int port = 0; port < 4; port++)
@@ -1772,7 +1767,7 @@ module srp_tb;
     $display("FIGURE ingress_beats_per_1000_cycles %0d", slowest);
     if (slowest < 1000)
       fail($sformatf("slowest port accepted %0d beats per 1000 cycles", slowest));
-    if (slowest * beat_cycles < 1000)
+    if (beat_cycles > 1 && slowest * beat_cycles < 1000)
       fail($sformatf("slowest port accepted %0d beats per 1000 cycles, under one beat in %0d cycles, which %0d slots allow",
                      slowest, beat_cycles, field_slots));
   endtask
