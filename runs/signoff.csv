@@ -10,8 +10,8 @@ srp_port,excepted_endpoints,0
 srp_port,exceptions,8
 srp_port,hold_slack_ns,0.009312
 srp_port,period_ns,1
-srp_port,power_mw,41.9574
-srp_port,setup_slack_ns,0.003881
+srp_port,power_mw,41.9575
+srp_port,setup_slack_ns,0.005001
 srp_port,synth_cells,74416
 srp_port,timed_endpoints,91755
 srp_port,wire_length_um,551121

@@ -5,6 +5,10 @@
 # ----------------------------------------------------------------------------
 # Threshold-voltage ECO
 # ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival of the registers, which the
+# SDC finds when it is read. Read before the extracted parasitics, it counted
+# the top's input paths from 438.8 ps where the routed mean was 503.8 ps (run
+# T22), so both stages read it again once the parasitics are in.
 # The resizer chooses the swaps here, under the global router's incremental
 # mode, since its database callbacks fail on a swapped master otherwise. In
 # that mode the resizer drops the wires of every net on a swapped cell (81
@@ -13,6 +17,7 @@
 # any wire is lost.
 proc routed_threshold_eco {routed eco setup_margin {hold_margin ""} {clock_command ""}} {
   extract_corner_parasitics $::env(BUILD_DIR)/$eco.spef
+  read_stage_constraints
   set before_report $::env(BUILD_DIR)/reports/${eco}_timing_before.rpt
   report_corner_timing $before_report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $before_report
@@ -118,6 +123,7 @@ proc finish_routed {databases timing_report} {
   write_final_views
 
   extract_corner_parasitics $::env(BUILD_DIR)/final.spef
+  read_stage_constraints
   report_corner_timing $timing_report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
   report_design_area
