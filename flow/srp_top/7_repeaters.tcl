@@ -222,8 +222,7 @@ puts "Crossing nets with the nets into them: [dict size $roots]"
 # ----------------------------------------------------------------------------
 # A slice register whose outputs reach top pins goes to the middle of those
 # pins, and one that feeds only other registers goes beside the first of
-# them. A handshake count goes to the middle of the egress pins that its
-# next state reads. The registers are spread over the south channel's rows,
+# them. The registers are spread over the south channel's rows,
 # and the gates in front of them go with them. The status merge ahead of
 # port 0's descriptor slice stays where global placement put it.
 
@@ -298,30 +297,8 @@ set feeding {}
 foreach inst [dict keys $slice_set] {
   set pins {}
   set next_registers {}
-  set counter [regexp $count_pattern [$inst getName]]
-  if {$counter} {
-    set data_net [[$inst findITerm D] getNet]
-    set nets [list $data_net]
-    foreach gate [logic_cone [list $data_net] backward] {
-      foreach pin [$gate getITerms] {
-        if {[$pin isInputSignal]} {
-          lappend nets [$pin getNet]
-        }
-      }
-    }
-    foreach net $nets {
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^egr[0-9]_} [$bterm getName]]} {
-          lappend pins $bterm
-        }
-      }
-    }
-    if {![llength $pins]} {
-      error "[$inst getName] counts no egress pin"
-    }
-  }
   foreach iterm [$inst getITerms] {
-    if {!$counter && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       lassign [cone_ends [$iterm getNet]] more_pins more_registers
       lappend pins {*}$more_pins
       lappend next_registers {*}[lsearch -all -inline -not -exact $more_registers $inst]
@@ -406,7 +383,7 @@ set fed_registers [exclusive_gates $fed_registers \
 # (trial T9d: ready at 895 ps at the partition pin).
 foreach register [dict keys $slice_set] {
   set output [$register findITerm QN]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [regexp $count_pattern [$register getName]]} {
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
   foreach gate [logic_cone [list [$output getNet]] forward] {
@@ -612,14 +589,27 @@ set descent_floor [expr {$band_floor + $trunk_step * ceil(($bank_top - $band_flo
 set descent_ceiling [expr {$north_edge - $halo}]
 set port3 [$block findInst u_port3]
 
-proc descent_corners {x0 y0 x1 y1 trunk_y band_y} {
+# Below the banks a path need not rise between the stacks. The ingress
+# crossings rise at places spread over the column's width and turn down over
+# u_port3 straight to their pins, one span from the repeater in the channel
+# beside it. All rising at one place and turning down in that channel, their
+# second and last spans took about twice their length in global route (run
+# T22: -82.1 ps on ing3_data in sign-off), where 145 paths ran along
+# u_port3's south edge on the M6 tracks below the band.
+proc descent_corners {x0 y0 x1 y1 trunk_y band_y {rise ""}} {
   global column_west rise_x descent_x
-  if {$x0 < $column_west} {
-    set corners [list [list $x0 $y0] [list $x0 $trunk_y] [list $rise_x $trunk_y]]
+  if {$rise eq ""} {
+    set rise $rise_x
+    set turn $descent_x
   } else {
-    set corners [list [list $x0 $y0] [list $rise_x $y0]]
+    set turn $x1
   }
-  lappend corners [list $rise_x $band_y] [list $descent_x $band_y] [list $descent_x $y1] [list $x1 $y1]
+  if {$x0 < $column_west} {
+    set corners [list [list $x0 $y0] [list $x0 $trunk_y] [list $rise $trunk_y]]
+  } else {
+    set corners [list [list $x0 $y0] [list $rise $y0]]
+  }
+  lappend corners [list $rise $band_y] [list $turn $band_y] [list $turn $y1] [list $x1 $y1]
   return $corners
 }
 
@@ -717,6 +707,8 @@ set descents 0
 set banded 0
 set spread 0
 set low_descents 0
+set trunk_kept 0
+set halved 0
 foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $roots]] {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -795,11 +787,17 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
     lassign [lindex $side_loads end] far_term x1 y1
     # A load in the south channel takes the band's lowest level. From a
     # higher one, the last span into the egress slices under u_port2 was up
-    # to 131 um long.
+    # to 131 um long. A load in the channel just past the column stays on
+    # the trunk.
     set band_y [expr {$band_floor + $trunk_step * ($count % $trunk_levels)}]
     set channel_load 0
     if {$north} {
       set band_y -1
+    } elseif {$y1 < $south_edge && $x1 < $column_east + $trunk_reach} {
+      set band_y -1
+      if {$x1 > $column_east} {
+        incr trunk_kept
+      }
     } elseif {$y1 < $south_edge} {
       set band_y $band_floor
       set channel_load 1
@@ -827,7 +825,10 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
       if {$band_y < $low_floor} {
         error "[$net getName]: no level left below the banks for the descent to u_port3"
       }
-      set corners [descent_corners $x0 $y0 $x1 $y1 $trunk_y $band_y]
+      set rise_low [expr {max($x0, $column_west)}]
+      set rise_high [expr {$column_east - $halo - 1.0}]
+      set rise [expr {$rise_low + fmod($low_descents * 0.6180339887, 1.0) * ($rise_high - $rise_low)}]
+      set corners [descent_corners $x0 $y0 $x1 $y1 $trunk_y $band_y $rise]
       incr low_descents
     } elseif {$descent} {
       set band_y [expr {$descent_floor + $trunk_step * ($descents / $descent_wires)}]
@@ -857,6 +858,20 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
         incr spread
       } else {
         set next [next_site $corners $at $length]
+        # Before a stretch without sites, such as the M6 run over u_port2, the
+        # farthest site within a span can leave a hop of a few microns to the
+        # stretch's edge, which cost ingress crossings to u_port3 about 25 ps
+        # (trial T24c). The span before such a hop is then halved.
+        if {$next > 0 && $length - $next > $repeater_span} {
+          set after [next_site $corners $next $length]
+          if {$after > 0 && $after - $next < $short_hop} {
+            set middle [next_site $corners $at [expr {($at + $after) / 2.0 + 1.0}]]
+            if {$middle > $at} {
+              set next $middle
+              incr halved
+            }
+          }
+        }
       }
       if {$next < 0} {
         break
@@ -916,6 +931,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Band paths below the banks: $banded on $trunk_levels levels"
+puts "Paths kept on the south trunk past the column: $trunk_kept"
+puts "Spans halved before a short hop: $halved"
 puts "Last repeaters spread before the south channel beyond the column: $spread"
 puts [format "Band rise to u_port3's levels at x = %.2f um, descent at x = %.2f um" $rise_x $descent_x]
 set low_levels [expr {($low_descents + $descent_wires - 1) / $descent_wires}]

@@ -229,17 +229,21 @@ proc leaf_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-proc trim_leaves {arrivals first_level prefix} {
-  global leaf_limit balance_limit clock_delay_buffer feed_offset
+proc trim_leaves {arrivals first_level prefix {port_registers {}}} {
+  global leaf_limit port_leaf_limit balance_limit clock_delay_buffer feed_offset
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set times {}
   set leaves [dict create]
   set leaf_pins [dict create]
+  set port_leaves [dict create]
   dict for {pin time} $arrivals {
     set iterm [sta::sta_to_db_pin $pin]
     lappend times $time
     dict lappend leaves [$iterm getNet] $time
     dict lappend leaf_pins [$iterm getNet] $pin
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+      dict set port_leaves [$iterm getNet] 1
+    }
   }
   set times [lsort -real $times]
   set median [lindex $times [expr {[llength $times] / 2}]]
@@ -248,8 +252,9 @@ proc trim_leaves {arrivals first_level prefix} {
 
   set trimmed 0
   dict for {leaf_net leaf_times} $leaves {
-    set late [expr {[tcl::mathfunc::max {*}$leaf_times] >= $median + $leaf_limit}]
-    set early [expr {[tcl::mathfunc::min {*}$leaf_times] <= $median - $leaf_limit}]
+    set limit [expr {[dict exists $port_leaves $leaf_net] ? $port_leaf_limit : $leaf_limit}]
+    set late [expr {[tcl::mathfunc::max {*}$leaf_times] >= $median + $limit}]
+    set early [expr {[tcl::mathfunc::min {*}$leaf_times] <= $median - $limit}]
     if {!$late && !$early} {
       continue
     }
@@ -281,14 +286,27 @@ proc trim_leaves {arrivals first_level prefix} {
   }
 }
 
+# Sign-off holds every register on a port path within 5% of the period of
+# their mean arrival. A column leaf that holds such a register is trimmed at
+# port_leaf_limit. At leaf_limit, u_reset.port_rst_n[3], whose output
+# reaches ing3_ready through u_port3, came 56.1 ps before the mean (run T22).
+set port_registers [dict create]
+foreach cell [concat \
+    [get_fanin -to [get_ports {ing* tid_* egr*} -filter "direction == output"] -flat -startpoints_only -only_cells] \
+    [get_fanout -from [get_ports {ing* tid_* egr*} -filter "direction == input"] -flat -endpoints_only -only_cells]] {
+  dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+if {![dict size $port_registers]} {
+  error "no register found on the interface ports' paths"
+}
+puts "Cells at the ends of interface port paths: [dict size $port_registers]"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [side_arrivals] south_arrivals column_arrivals
 set south_tree_root [lindex [$south_net getITerms] 0]
-foreach {arrivals tree_root prefix} [list $column_arrivals $register_root clk_column \
-                                         $south_arrivals $south_tree_root clk_south] {
-  trim_leaves $arrivals [[[$tree_root getInst] getFirstOutput] getNet] $prefix
-}
+trim_leaves $column_arrivals [[[$register_root getInst] getFirstOutput] getNet] clk_column $port_registers
+trim_leaves $south_arrivals [[[$south_tree_root getInst] getFirstOutput] getNet] clk_south
 
 # ----------------------------------------------------------------------------
 # Balance at SS

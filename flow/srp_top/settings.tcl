@@ -96,6 +96,7 @@ set sync_first_stage   *sync.stage1*
 # placed trial, and BUFx12f about 30 ps more a stage at 22 fF.
 set repeater_cell      BUFx12f_ASAP7_75t_R
 set repeater_span      120.0
+set short_hop          20.0
 set port_buffer_cell   BUFx6f_ASAP7_75t_R
 
 # Trunk band east of the column: 13 levels a row pair apart, from the
@@ -103,6 +104,12 @@ set port_buffer_cell   BUFx6f_ASAP7_75t_R
 # rising in the column still reaches the column's east edge within one span.
 set trunk_step         2.16
 set trunk_levels       13
+
+# A load in the south channel less than this east of the column stays on
+# the south trunk. Those loads are egr0's slice, and from the band their
+# paths fell into the channel at u_port2's south-west corner, where the
+# router left 1,498 violations (run T22).
+set trunk_reach        40.0
 
 # Crossings bound for u_port3 leave the band. They rise between the bank
 # stacks to levels of their own, below the banks for the ingress buses and
@@ -115,12 +122,13 @@ set descent_wires      15
 # egress interface enables. Left in the column and by the partitions'
 # north-edge reset pins, the last two missed setup to the egr3 pins and
 # slice registers by up to 218 ps (trial T9f).
-set slice_pattern      {^(u_egr[0-9]_slice\.|u_egr[0-9]_(dsc_)?enable\.|u_reset\.slice_rst_n|u_config\.outstanding)}
-
-# Registers that count handshakes at egress input pins go beside those pins
-# rather than by the pins that they drive. In the column, the command count
-# took its next state from egr0_dsc_ready over 200 um (run REL1: -232.3 ps).
-set count_pattern      {^u_config\.outstanding}
+#
+# The command count (u_config.outstanding) stays where global placement puts
+# it, beside the accept logic in the column that reads it. Placed by egr0's
+# pins, its path to ing0_ready ran back through that logic and missed by
+# 57.1 ps in sign-off (run T22). Midway to the ingress pins it missed by
+# 88.2 ps after the tree stage (run T24b).
+set slice_pattern      {^(u_egr[0-9]_slice\.|u_egr[0-9]_(dsc_)?enable\.|u_reset\.slice_rst_n)}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -139,6 +147,7 @@ set feed_offset        2.0
 set balance_tolerance  10.0
 set balance_limit      30
 set leaf_limit         40.0
+set port_leaf_limit    20.0
 set south_feed_span    100.0
 set setup_margin       30
 set hold_margin        15
