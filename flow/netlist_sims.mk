@@ -7,7 +7,7 @@ PYTHON    ?= python3
 SIM_PORT_NETLIST ?= build/srp_port/final.v
 SIM_TOP_NETLIST  ?= build/srp_top/final.v
 SIM_OUT          ?= build/checks
-SIM_TIMEOUT      ?= 3600
+SIM_TIMEOUT      ?= 7800
 
 # Each target runs one simulator, except the memory tests, which run two
 # faults at a time. SIM_JOBS targets at once keep to 4 processes.

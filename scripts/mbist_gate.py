@@ -37,7 +37,7 @@ SELFTEST_RUN = {"srp_top": "hdr_b_port2", "srp_port": "hdr_a"}
 BENCHES = {"srp_top": "mbist_gate_tb", "srp_port": "mbist_port_tb"}
 
 
-def run_one(out_dir, image, name, settings, sequence):
+def run_one(out_dir, image, name, settings, sequence, timeout):
     plusargs = [f"+fault_row={settings['row']}", f"+fault_bit={settings['bit']}",
                 f"+fault_value={settings['value']}"]
     if sequence is None:
@@ -46,7 +46,7 @@ def run_one(out_dir, image, name, settings, sequence):
         plusargs += [f"+sequence={sequence}", f"+expect_result={(1 << DONE_BIT) | settings['expect']:x}"]
     if settings["path"]:
         plusargs.insert(0, f"+fault_path={settings['path']}")
-    log = gate_sim.run_bench(out_dir, f"mbist_{name}", image, plusargs, timeout=1200)
+    log = gate_sim.run_bench(out_dir, f"mbist_{name}", image, plusargs, timeout=timeout)
     lines = [line for line in log.splitlines() if line.startswith(TAG)]
     verdicts = [line for line in lines if line.startswith((f"{TAG} PASS", f"{TAG} FAIL"))]
     verdict = verdicts[-1] if verdicts else f"{TAG} FAIL: no verdict, see {out_dir}/mbist_{name}.log"
@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="output folder")
     parser.add_argument("--sequence", type=Path, default=SEQUENCE, help="TAP sequence file of the top")
     parser.add_argument("--selftest", action="store_true", help="expect no fail bit with a fault injected")
+    # Each run of the top's netlist of run T20b took more than 1,200 s.
+    parser.add_argument("--run-timeout", type=int, default=3600, help="time-out of each run, in seconds")
     args = parser.parse_args()
 
     out_dir = gate_sim.project_path(args.out)
@@ -92,7 +94,7 @@ def main():
         image = gate_sim.compile_bench(out_dir, "mbist", BENCHES[args.top], bench)
 
         with ThreadPoolExecutor(max_workers=2) as pool:
-            futures = {name: pool.submit(run_one, out_dir, image, name, settings, sequence)
+            futures = {name: pool.submit(run_one, out_dir, image, name, settings, sequence, args.run_timeout)
                        for name, settings in runs.items()}
             results = {name: future.result() for name, future in futures.items()}
     except gate_sim.CheckError as error:
