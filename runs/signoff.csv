@@ -27,7 +27,7 @@ srp_port-mbist,exceptions,8
 srp_port-mbist,hold_slack_ns,0.009312
 srp_port-mbist,period_ns,1
 srp_port-mbist,power_mw,33.3817
-srp_port-mbist,setup_slack_ns,0.003881
+srp_port-mbist,setup_slack_ns,0.005001
 srp_port-mbist,synth_cells,74416
 srp_port-mbist,timed_endpoints,91755
 srp_port-mbist,wire_length_um,551121
