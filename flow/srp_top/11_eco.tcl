@@ -41,11 +41,28 @@ proc register_tree_levels {root} {
   return $levels
 }
 
+# The input and output budgets count from the top's mean register arrival,
+# and the partitions' registers capture the ingress buses, so the means are
+# balanced here. Balanced by the midpoints of their spreads in T24's first
+# routed ECO, the top's mean stood 35 ps after the partitions' and the final
+# report gave ing3_data -96.4 ps.
+proc mean_gap {} {
+  set arrivals [clock_arrivals ss]
+  set partitions {}
+  dict for {group times} $arrivals {
+    if {$group ne "top"} {
+      lappend partitions [lindex $times 1]
+    }
+  }
+  set partition_mean [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
+  return [expr {[lindex [dict get $arrivals top] 1] - $partition_mean}]
+}
+
 proc balance_routed_tree {} {
   global balance_tolerance
   set db [ord::get_db]
-  set gap [clock_gap]
-  puts [format "Routed clock balance: top registers %+.1f ps from the partitions at SS" $gap]
+  set gap [mean_gap]
+  puts [format "Routed clock balance: top registers' mean %+.1f ps from the partitions' at SS" $gap]
   foreach level [register_tree_levels clk_registers] {
     if {$gap < $balance_tolerance} {
       break
@@ -61,7 +78,7 @@ proc balance_routed_tree {} {
     if {![llength $swapped]} {
       continue
     }
-    set new_gap [clock_gap]
+    set new_gap [mean_gap]
     if {-$new_gap > $gap} {
       foreach entry $swapped {
         [lindex $entry 0] swapMaster [lindex $entry 1]
