@@ -17,8 +17,8 @@ the north edge, and power comes from bumps over the whole block.
 The figures in this document come from runs T6 for the top and P8 for the
 partition, the last pair analysed together here, unless another run is
 named. The partition of the present RTL, in its present floorplan, is
-signed off in run P22, whose figures are given where they replace P8's. The
-top laid out on P22's views (run T22) is not signed off, and its figures
+signed off in run P23, whose figures are given where they replace P8's. The
+top laid out on P23's views (run T24) is not signed off, and its figures
 stand in the run record. Figures that rest on the SRAMs'
 typical-only view are marked as estimates.
 
@@ -285,15 +285,15 @@ test
 srp_port, workload  37.02 mW   0.106%     0.119%     0.3%       P8
 srp_port, memory    28.77 mW   0.106%     0.110%     0.3%       P8
 test
-srp_port, workload  41.96 mW   0.215%     0.196%     0.3%       P22
-srp_port, memory    33.38 mW   0.215%     0.196%     0.3%       P22
+srp_port, workload  41.96 mW   0.215%     0.196%     0.3%       P23
+srp_port, memory    33.38 mW   0.215%     0.196%     0.3%       P23
 test
 Sum, workload                  2.114%     1.891%     2.4%       T6 and P8
 Sum, memory test               2.113%     1.881%     2.4%       T6 and P8
 =================== ========== ========== ========== ========== ===========
 
-P22's partition figures count each SRAM at its estimate and have not been
-analysed together with a top. The worst drop at the top lies in u_port3
+P23's partition figures count each SRAM at its estimate. P23 gave 0.215% on
+VDD and 0.196% on VSS, as P22 did. The worst drop at the top lies in u_port3
 (14.1 mV on VDD). Note that the top's
 workload figure of T6 is understated. Its analysis took each partition at
 the memory test's 28.77 mW instead of the workload's 37.02 mW, and scaled to

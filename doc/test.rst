@@ -11,10 +11,8 @@ Embayment-SRP test procedures
 100 MHz and captured at 1.0 GHz, and through a March C- test of its 16 SRAMs
 that is started and read through the IEEE 1149.1 TAP. Both procedures are
 given at the pins of ``srp_top``. Each is shown by simulation on final
-netlists, with Icarus Verilog and four-state models of the ASAP7 cells: the
-scan shift on those of run T20b (``srp_top``) and run P21b (``srp_port``),
-and the memory test on those of runs T6 and P8, since its runs on T20b's
-netlist ended in their time-out.
+netlists of runs T24 (``srp_top``) and P23 (``srp_port``), with Icarus
+Verilog and four-state models of the ASAP7 cells.
 
 The procedures are driven from the netlist and the specifications. The chain
 lengths, the inversions along each chain and the partition segment that each
@@ -43,7 +41,7 @@ synchroniser stages are not tested by scan. The TAP's registers on tck are
 not scanned either.
 
 The chains of the final netlists are listed below, as traced by
-``make sim-scan-top`` on runs T20b and P21b, with the result of the shift of
+``make sim-scan-top`` on runs T24 and P23, with the result of the shift of
 section 1.6. The top segment is the chain length less the partition segment.
 Every scan flip-flop of the kit passes its data on from QN, and the chains
 hold no other inverter, so ``scan_out`` carries the load inverted on chains
@@ -192,7 +190,7 @@ Bits        Field
 47:32       Compare mask, 1 where scan_out is strobed
 =========== ================================================================
 
-The run for the final netlists of T20b and P21b writes 2,777 vectors: the longest
+The run for the final netlists of T24 and P23 writes 2,777 vectors: the longest
 chain, the 64 pattern bits and one more cycle. Outputs are compared only
 while the pattern passes ``scan_out``.
 
@@ -205,19 +203,18 @@ The shift results on the final netlists are listed below.
 Command                   Netlists                        Result line
 ========================= =============================== ==================================================
 ``make sim-scan-top``     ``build/srp_top/final.v``       ``SCAN_SHIFT PASS: 16 chains, 2710 to 2712 flops``
-                          (T20b) and
+                          (T24) and
                           ``build/srp_port/final.v``
-                          (P21b)
+                          (P23)
 ``make sim-scan-port``    ``build/srp_port/final.v``      ``SCAN_SHIFT PASS: 4 chains, 2482 to 2483 flops``
-                          (P21b)
+                          (P23)
 ========================= =============================== ==================================================
 
 Every chain of the top passed its 64 pattern bits, as listed in section 1.1,
 and so did the partition's four segments at the partition's own pins. Each
 chain was traced through exactly one lockup latch into the partition segment
 that section 1.1 gives for it, and the trace fails a chain that enters another
-segment, forks or ends elsewhere. The simulation took 221 s for the top and
-49 s for the partition.
+segment, forks or ends elsewhere. The partition's simulation took 29 s.
 
 The self-test of each level ties the SE pin of one flip-flop of chain 1 low
 in a copy of the netlist, and passes only when chain 1 alone fails. Its
@@ -310,7 +307,7 @@ that, rounded up to whole tck cycles (260 x 20 ns = 5.2 us), so one read finds
 done on every good part. The whole sequence takes 417 tck cycles and 424 clk
 cycles, about 8.8 us.
 
-In the simulation of T6 and P8, the partitions' ``bist_req`` rose 4 clk
+In the simulation of T24 and P23, the partitions' ``bist_req`` rose 4 clk
 cycles after the Update-DR edge that started the test, and ``bist_done``
 2,566 cycles after ``bist_req``. The partition's own simulation at its pins
 gave the same 2,566 cycles. The tag banks finish after their drain window of
@@ -370,15 +367,17 @@ tag_bank1      tag bank 1 (256x64),          ``0x12000``   ``MBIST_GATE PASS: fa
 ============== ============================= ============= ======================================
 
 These are the four runs of ``make sim-mbist-top`` on ``build/srp_top/final.v``
-(T6) and ``build/srp_port/final.v`` (P8), whose last line was ``MBIST_GATE
+(T24) and ``build/srp_port/final.v`` (P23), whose last line was ``MBIST_GATE
 PASS: clean run and 3 injected faults as expected``. Every run also read
 IDCODE ``0x10530001``, the BYPASS bits and the status before the test as
 expected. A run passes only if every step of the sequence file compares
 equal, so a fail bit on any other memory, or none on the faulty one, fails
-it. The four runs took 1,185 s, two at a time.
+it. The four runs took 882 s, two at a time, and each run may take 3,600 s.
+T24's detailed route was stopped with violations left (``runs/46_top_t24.rst``),
+so its netlist is final but its layout is not finished.
 
 The partition's memory test at its own pins (``make sim-mbist-port`` on
-``build/srp_port/final.v``, P21b) gave the results below.
+``build/srp_port/final.v``, P23) gave the results below.
 
 ============== ============================= ============= ======================================
 Run            Fault                         bist_fail     Result line

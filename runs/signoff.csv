@@ -53,17 +53,17 @@ srp_top-mbist,bench_descriptor_latency_cycles,13
 srp_top-mbist,bench_ingress_beats_per_1000_cycles,1000
 srp_top-mbist,bench_mbist_window_end_ns,10133
 srp_top-mbist,bench_mbist_window_start_ns,8133
-srp_top-mbist,cell_area_um2,3942.24
+srp_top-mbist,cell_area_um2,3891.5
 srp_top-mbist,core_area_um2,135829
 srp_top-mbist,die_area_um2,136618
 srp_top-mbist,die_aspect,2
 srp_top-mbist,excepted_endpoints,324
 srp_top-mbist,exceptions,36
-srp_top-mbist,hold_slack_ns,0.008349
+srp_top-mbist,hold_slack_ns,0.002835
 srp_top-mbist,max_delays_ns,1
 srp_top-mbist,period_ns,1
-srp_top-mbist,power_mw,154.143
-srp_top-mbist,setup_slack_ns,-0.908441
+srp_top-mbist,power_mw,154.159
+srp_top-mbist,setup_slack_ns,-0.904188
 srp_top-mbist,synth_cells,18696
 srp_top-mbist,timed_endpoints,42534
-srp_top-mbist,wire_length_um,543037
+srp_top-mbist,wire_length_um,540177
