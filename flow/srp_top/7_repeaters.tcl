@@ -861,7 +861,7 @@ foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getNam
         # Before a stretch without sites, such as the M6 run over u_port2, the
         # farthest site within a span can leave a hop of a few microns to the
         # stretch's edge, which cost ingress crossings to u_port3 about 25 ps
-        # (trial T24c). The span before such a hop is then halved.
+        # (trial T24a). The span before such a hop is then halved.
         if {$next > 0 && $length - $next > $repeater_span} {
           set after [next_site $corners $next $length]
           if {$after > 0 && $after - $next < $short_hop} {

@@ -290,6 +290,8 @@ proc trim_leaves {arrivals first_level prefix {port_registers {}}} {
 # their mean arrival. A column leaf that holds such a register is trimmed at
 # port_leaf_limit. At leaf_limit, u_reset.port_rst_n[3], whose output
 # reaches ing3_ready through u_port3, came 56.1 ps before the mean (run T22).
+# With this trimming it still came 83.4 ps before the mean in run T24, for
+# a reason not yet traced.
 set port_registers [dict create]
 foreach cell [concat \
     [get_fanin -to [get_ports {ing* tid_* egr*} -filter "direction == output"] -flat -startpoints_only -only_cells] \
