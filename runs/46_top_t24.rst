@@ -11,8 +11,9 @@ Trial T24a took the top's changes after run T22 to global route on the
 views of partition run P23 written before it was routed, and ran its
 detailed route for two passes. Run T24b started on P23's final views and
 was stopped after its tree stage. Run T24 took the top on P23's final
-views from synthesis to GDS with the flow of 4f05ed9. Every run used four
-threads up to global route.
+views from synthesis to detailed route with the flow of 4f05ed9, and
+through the routed ECO, the final stage and GDS with that of 0e198d9.
+Every run used four threads up to global route.
 
 .. image:: img/46_top_t24.png
 
@@ -45,13 +46,17 @@ Each change below answers one of T22's misses.
   instead of 40 ps. The tree stage finds 1,161 such cells.
 * The command count (``u_config.outstanding``) stood by egr0's pins, and
   its path to ``ing0_ready`` ran back through the accept logic in the
-  column, 300 um in all (T22: -57.1 ps in sign-off). T24b placed it midway
-  to the ingress pins, and the path then ran 95 um to the accept logic and
-  250 um back, -88.2 ps after the tree stage, so T24b was stopped there.
-  The count now stays where global placement puts it, beside the accept
-  logic, on the column's tree.
+  column, about 310 um in all (T22: -57.1 ps in sign-off). T24a placed it
+  midway to the ingress pins on the south tree, whose far end gave its
+  registers 96 ps of clock slew (-86.1 ps at global route). T24b took it
+  onto the column's tree, and the path then ran 95 um to the accept logic
+  and 250 um back, -88.2 ps after the tree stage, so T24b was stopped
+  there. The count now stays where global placement puts it, beside the
+  accept logic, on the column's tree.
 * The routed ECO and the final stage read the SDC again once the extracted
-  parasitics are in (7c23f13, which P23 also took).
+  parasitics are in (7c23f13, which P23 also took), and the routed ECO
+  balances the top's mean register arrival against the partitions'
+  (section 4).
 
 2. Stages up to global route
 ============================
@@ -74,8 +79,9 @@ Setup before repair                  -57.4 ps   -86.1 ps   stopped    -48.1 ps
 Setup after the stage                -59.4 ps   -125.4 ps  stopped    -73.4 ps
 ==================================== ========== ========== ========== ==========
 
-In T24a and T24b the worst path was the command count's to ``ing0_ready``.
-In T24 it is ``ing3_data`` into u_port3 again. Before the stage's repair
+At global route in T24a and after the tree stage in T24b the worst path
+was the command count's to ``ing0_ready``. In T24 it is ``ing3_data`` into
+u_port3 again. Before the stage's repair
 its path ran through four repeaters::
 
                       502.7  502.7   clock network delay (propagated)
@@ -93,11 +99,11 @@ its path ran through four repeaters::
 The last span into u_port3 now carries 14.5 fF, against T22's 45.5 fF,
 so the turn over u_port3 cleared that span. The span over u_port2, from
 the column's east edge to the channel beside u_port3 (114 um with no site
-between), carries 45.0 fF and takes 175.0 ps, and it alone is over a
-third of the path. The stage's clock balance then found the partitions
+between), carries 45.0 fF and takes 175.0 ps, about half of the 339 ps
+from the pin to u_port3. The stage's clock balance then found the partitions
 20.4 ps after the top's registers (midpoints of their arrivals) and
 delayed the top's register tree by one 20 ps stage, which moved the mean
-arrival that the input budgets count from by the same amount, so the
+arrival that the input budgets count from later by about as much, and the
 stage ended at -73.4 ps.
 
 3. Detailed route
@@ -209,11 +215,13 @@ Its IR drop had no row in signoff/pending when it ran, so it failed
 rather than stayed open. The row has been added since. The memory test
 drew 154.16 mW at TT, and hold passed at +2.8 ps at FF.
 
-The srp_top run, run again alone, gave the same slack, electrical, clocks
-and LVS items and failed its IR check on the workload's VDD drop of 2.39%
-(1.66% on VSS) at the same delay stage (T22: 1.63% and 1.66%). Its DRC,
-routing and mutant checks were still running when this record was
-written.
+The srp_top run, run again alone, gave the same items, failed its IR
+check on the workload's VDD drop of 2.39% (1.66% on VSS) at the same delay
+stage (T22: 1.63% and 1.66%), and ended::
+
+   SIGNOFF FAIL srp_top (not signed off): 22 passed; failed: ir; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The workload drew 193.66 mW at TT.
 
 The project's own checks on T24's and P23's final netlists and databases
 gave the results below.
@@ -236,8 +244,8 @@ Check                     Result
                           478.9 ps, the four ``u_reset.port_rst_n`` earliest),
                           68.2 ps at FF
 ``check-ir-split``        FAIL: the top's VDD drop over its 2.1% share in both
-                          cases, and the memory test's sum 2.54% on VDD
-                          against 2.4% (top 2.325%, partition 0.215%)
+                          cases, and the sums on VDD 2.609% (workload) and
+                          2.540% (memory test) against 2.4%
 ========================= ====================================================
 
 6. Next

@@ -35,20 +35,20 @@ srp_top,bench_descriptor_latency_cycles,13
 srp_top,bench_ingress_beats_per_1000_cycles,1000
 srp_top,bench_mbist_window_end_ns,9753
 srp_top,bench_mbist_window_start_ns,7753
-srp_top,cell_area_um2,3942.24
+srp_top,cell_area_um2,3891.5
 srp_top,core_area_um2,135829
 srp_top,die_area_um2,136618
 srp_top,die_aspect,2
 srp_top,excepted_endpoints,324
 srp_top,exceptions,36
-srp_top,hold_slack_ns,0.008349
+srp_top,hold_slack_ns,0.002835
 srp_top,max_delays_ns,1
 srp_top,period_ns,1
-srp_top,power_mw,193.746
-srp_top,setup_slack_ns,-0.908441
+srp_top,power_mw,193.665
+srp_top,setup_slack_ns,-0.904188
 srp_top,synth_cells,18696
 srp_top,timed_endpoints,42534
-srp_top,wire_length_um,543037
+srp_top,wire_length_um,540177
 srp_top-mbist,bench_descriptor_latency_cycles,13
 srp_top-mbist,bench_ingress_beats_per_1000_cycles,1000
 srp_top-mbist,bench_mbist_window_end_ns,10133
