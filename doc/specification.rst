@@ -1135,9 +1135,13 @@ errors           Malformed, truncated, zero-length and maximum-length
                  fragments, lost SMB Direct framing, fragments that end
                  inside header word 0, headers broken twice off the word
                  grid or ahead of a fragment that holds a whole WRITE, 24
-                 clears while another connection is inside its payload, and
-                 on every port about 300 beats of short records broken off
-                 the word grid, up to two a beat, which outrun ERR
+                 clears while another connection is inside its payload, on
+                 every port about 300 beats of short records broken off
+                 the word grid, up to two a beat, which outrun ERR, and on
+                 every port 576 segments that each hold a record broken off
+                 the grid at body offsets 1 to 11 behind a whole record,
+                 with its marker at offsets 4 to 19 and a last fragment of
+                 0 to 3 bytes, then a whole WRITE
 backpressure     Long DMA back-pressure on each egress, with a clear behind
                  a stalled segment
 resets           Each reset alone, in mid-traffic and during a memory test, and

@@ -1398,7 +1398,9 @@ module srp_tb;
   //                                   header word 0, headers broken twice
   //                                   off the grid or ahead of a fragment
   //                                   holding a whole WRITE, 24 clears while
-  //                                   another connection is inside its payload
+  //                                   another connection is inside its payload,
+  //                                   576 placements of a header break behind
+  //                                   a whole record in one segment
   //   backpressure      -             long egress stalls, ingress stop, order
   //   resets            R4 R10 R11    first access after each reset, lookups
   //                     C2            31 idle cycles apart in the drain of an

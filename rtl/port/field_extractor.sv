@@ -31,6 +31,7 @@ module field_extractor
   input  logic                    grid_break,
   input  logic                    break_early,
   input  logic                    break_unstarted,
+  input  logic                    break_started,
   input  logic [1:0]              record_errors,
   input  logic                    framing_lost,
   input  delin_state_t            delin_next,
@@ -97,6 +98,7 @@ module field_extractor
   logic                    s3_break;
   logic                    s3_early;
   logic                    s3_unstarted;
+  logic                    s3_started;
   logic [1:0]              s3_breaks;
   logic                    s3_lost;
   delin_state_t            s3_delin;
@@ -149,6 +151,7 @@ module field_extractor
       s3_break       <= grid_break;
       s3_early       <= break_early;
       s3_unstarted   <= break_unstarted;
+      s3_started     <= break_started;
       s3_breaks      <= record_errors;
       s3_lost        <= framing_lost;
       s3_delin       <= delin_next;
@@ -542,10 +545,11 @@ module field_extractor
   walk_state_t walk_next;
   logic        walk_active_end;
 
-  // An early break is judged on the walk ahead of the beat, since the broken
-  // record has no word in it, and counts only while that walk is live. A
-  // beat of more words than slots takes several passes, and the walk ahead
-  // of it is then the one that its first pass found.
+  // An early break of a record begun before the beat is judged on the walk
+  // ahead of the beat, and counts only while that walk is live. A record
+  // whose first word is in the beat walks within it, so its break counts
+  // from s3_started. A beat of more words than slots takes several passes,
+  // and the walk ahead of it is then the one that its first pass found.
   logic early_walk_live;
 
   if (Passes > 1) begin : g_passes
@@ -769,7 +773,7 @@ module field_extractor
     s4_body        <= s3_body;
     s4_rec_end     <= s3_rec_end;
     s4_break       <= s3_break & (walk_active_end | s3_unstarted);
-    s4_early       <= s3_early & (early_walk_live | s3_unstarted);
+    s4_early       <= s3_early & (early_walk_live | s3_unstarted | s3_started);
     s4_unstarted   <= s3_unstarted;
     s4_breaks      <= s3_breaks;
     s4_lost        <= s3_lost;

@@ -52,6 +52,7 @@ module rec_delineator
   output logic           grid_break,
   output logic           break_early,
   output logic           break_unstarted,
+  output logic           break_started,
   output logic [1:0]     record_errors,
   output logic           framing_lost,
   output delin_state_t   delin_next,
@@ -814,10 +815,13 @@ module rec_delineator
   assign grid_break    = old_broken & ~any_new;
   assign break_early   = old_broken & any_new;
   // A break ends the record's parse, so its first word never comes. The
-  // extractor counts a break before that word from this flag, since the walk
-  // state it holds then is the record before's. A first word that arrives in
-  // this beat, ahead of the break, starts the record's own walk.
+  // extractor counts a break before that word from break_unstarted, since the
+  // walk state it holds then is the record before's. A first word that
+  // arrives in this beat, ahead of the break, starts the record's own walk
+  // within the beat, so break_started tells the extractor to judge an early
+  // break on that walk and not on the one ahead of the beat.
   assign break_unstarted = old_broken & state.rec_start & ~any_old;
+  assign break_started   = old_broken & state.rec_start & any_old;
   assign record_errors = breaks_found;
 
   // ==========================================================================

@@ -436,6 +436,7 @@ module srp_port
   logic         grid_break;
   logic         break_early;
   logic         break_unstarted;
+  logic         break_started;
   logic [1:0]   record_errors;
   logic         framing_lost;
   delin_state_t delin_next;
@@ -486,6 +487,7 @@ module srp_port
     .grid_break     (grid_break),
     .break_early    (break_early),
     .break_unstarted (break_unstarted),
+    .break_started  (break_started),
     .record_errors  (record_errors),
     .framing_lost   (framing_lost),
     .delin_next     (delin_next),
@@ -534,6 +536,7 @@ module srp_port
     .grid_break     (grid_break),
     .break_early    (break_early),
     .break_unstarted (break_unstarted),
+    .break_started  (break_started),
     .record_errors  (record_errors),
     .framing_lost   (framing_lost),
     .delin_next     (delin_next),

@@ -2172,6 +2172,48 @@ def error_backlog(case, rng):
     case.end()
 
 
+GRID_BREAK_SHIFTS = (1, 2, 3, 5, 6, 7, 9, 10, 11)
+
+
+def placed_grid_breaks(case, rng):
+    """Headers broken off the grid at 576 places in a segment's first two beats.
+
+    Each segment holds a whole record of zeros, a broken record and a whole
+    WRITE call (D = 0). The broken record is a WRITE call (D = 20) in a
+    first fragment of 1 to 11 bytes that ends off the grid and a last
+    fragment of 0 to 3 bytes. The record of zeros puts the broken record's
+    marker at segment offsets 4 to 19, so in some segments its word 0, its
+    break and word 0 of the next record fall in the second beat together.
+    Every port reads ERR first and then sends all 576 segments on a fresh
+    connection.
+    """
+    case.begin()
+    error_reads(case, range(4))
+    for port in range(4):
+        case.wait_status(port, len(case.model.statuses))
+        conn = port_connections(rng, 1, used_connections(case, port))[0]
+        before = case.model.counters[port][COUNTER_NAMES.index("ERR")]
+        sent = len(case.model.ports[port].descriptors)
+        count = 0
+        for offset in range(4, 20):
+            for shift in GRID_BREAK_SHIFTS:
+                for tail in range(4):
+                    broken = nfs_write_call(rng, rng.getrandbits(32), rng.randbytes(20))
+                    whole = nfs_write_call(rng, rng.getrandbits(32), b"", cred_length=20, handle_length=8)
+                    segment = rpc_record(bytes(offset - 4))
+                    segment += rpc_record(broken[:shift + tail], [shift, tail])
+                    segment += rpc_record(whole)
+                    case.segment(port, conn, FRAME_RPC, segment)
+                    count += 1
+
+        # One error for each broken record, and a descriptor for each whole one
+        counted = case.model.counters[port][COUNTER_NAMES.index("ERR")] - before
+        described = len(case.model.ports[port].descriptors) - sent
+        assert counted == count, "port %d: model counts %d errors of %d" % (port, counted, count)
+        assert described == count, "port %d: model sends %d descriptors of %d" % (port, described, count)
+    case.end()
+
+
 LOST_CONNECTIONS = (10, 11, 12, 13, 15, 24)
 
 
@@ -2250,6 +2292,12 @@ def run_errors():
 
     # More grid breaks than ERR counts, with whole WRITEs behind them
     error_backlog(case, random.Random(73))
+
+    # Headers broken off the grid behind a whole record of their segment
+    # The run now holds the 31 phases that the bench's phase table allows,
+    # so the family takes one phase and the final reads below give ERR after
+    # it.
+    placed_grid_breaks(case, random.Random(74))
 
     case.final_reads()
 
