@@ -1098,6 +1098,12 @@ e29b751 rec_delineator,  A stream of records broken off the word grid counted
                          are summed in the next cycle, as for SMB Direct
                          messages. The delineator's area falls from 2,274 to
                          1,959 um2. No behaviour changed.
+ab3115e rec_delineator,  An early break of a record whose first word came in
+        field_extractor, the same beat, beside the next record's first word,
+        srp_port         was judged on the walk ahead of the beat, the record
+                         before's, which had ended, so its error was not
+                         counted. The delineator flags such a break, and the
+                         extractor counts it on the record's own walk.
 ======= ================ ======================================================
 
 9. Verification
