@@ -4,6 +4,45 @@
 source flow/srp_top/views.tcl
 open_top_stage 7_repeaters.odb
 
+# ----------------------------------------------------------------------------
+# Room for pin access under u_port2's ingress pins
+# ----------------------------------------------------------------------------
+# Every run from T20b to T24 left its last detailed route violations (end of
+# line keep-outs and shorts on M2 to M4) over egr0's slice, where the slice's
+# cells stand abutted under u_port2's ingress pins and the buses from the
+# west peel off into them. Those cells are legalised with a site of padding
+# on each side. Narrowing M2 and M4 there in global route instead sent
+# ing2's bus over u_port2 on M6, overflowed it and took 442 ps from
+# ing3_data's span across it (trial T25a).
+set slice_pad_margin 4.0
+set slice_pad_sites  1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set egr0_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match egr0_* [$bterm getName]]} {
+    lappend egr0_x [expr {[lindex [$bterm getFirstPinLocation] 1] / double($dbu)}]
+  }
+}
+set slice_west [expr {[tcl::mathfunc::min {*}$egr0_x] - $slice_pad_margin}]
+set slice_east [expr {[tcl::mathfunc::max {*}$egr0_x] + $slice_pad_margin}]
+set slice_north [expr {[[[$block findInst u_port2] getBBox] yMin] / double($dbu)}]
+set padded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x > $slice_west && $x < $slice_east && $y < $slice_north} {
+    lappend padded [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left $slice_pad_sites -right $slice_pad_sites
+puts "Cells padded over egr0's slice: [llength $padded]"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -229,9 +229,14 @@ proc leaf_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Each delay stage of a leaf stands on a rail pair of its own. In one row
+# 2 um apart, the six stages of a column leaf shared 12 um of the 0.018 um
+# M1 and M2 rails between two straps, and the top's largest VDD drop (2.39%
+# against its 2.1% share in run T24) lay at the last of them.
 proc trim_leaves {arrivals first_level prefix {port_registers {}}} {
   global leaf_limit port_leaf_limit balance_limit clock_delay_buffer feed_offset
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rail_pitch [expr {2.0 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / $dbu}]
   set times {}
   set leaves [dict create]
   set leaf_pins [dict create]
@@ -275,7 +280,7 @@ proc trim_leaves {arrivals first_level prefix {port_registers {}}} {
       }
       set name ${prefix}_leaf_delay_${trimmed}_$stage
       insert_clock_buffer $clock_delay_buffer [get_name [get_nets -of_objects [get_pins $head]]] [get_pins $head] \
-        [expr {$x / double($dbu) - $feed_offset * ($stage + 1)}] [expr {$y / double($dbu)}] $name ${name}_net
+        [expr {$x / double($dbu) - $feed_offset}] [expr {$y / double($dbu) + $rail_pitch * ($stage + 1)}] $name ${name}_net
       set head $name/A
       estimate_parasitics -placement
       set stage_delay [expr {$gap - ($median - [leaf_arrival $pins])}]
@@ -290,12 +295,16 @@ proc trim_leaves {arrivals first_level prefix {port_registers {}}} {
 # their mean arrival. A column leaf that holds such a register is trimmed at
 # port_leaf_limit. At leaf_limit, u_reset.port_rst_n[3], whose output
 # reaches ing3_ready through u_port3, came 56.1 ps before the mean (run T22).
-# With this trimming it still came 83.4 ps before the mean in run T24, for
-# a reason not yet traced.
+# The partition's view has no arc from rst_n to the readies that it gates,
+# so the registers that drive the partitions' rst_n pins are added by name
+# of pin. Missing from the set, u_reset.port_rst_n[3] was trimmed at
+# leaf_limit and came 83.4 ps before the mean in run T24.
+set partition_resets [get_pins -of_objects [get_cells -filter "ref_name == srp_port"] -filter "name == rst_n"]
 set port_registers [dict create]
 foreach cell [concat \
     [get_fanin -to [get_ports {ing* tid_* egr*} -filter "direction == output"] -flat -startpoints_only -only_cells] \
-    [get_fanout -from [get_ports {ing* tid_* egr*} -filter "direction == input"] -flat -endpoints_only -only_cells]] {
+    [get_fanout -from [get_ports {ing* tid_* egr*} -filter "direction == input"] -flat -endpoints_only -only_cells] \
+    [get_fanin -to $partition_resets -flat -startpoints_only -only_cells]] {
   dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 if {![dict size $port_registers]} {
