@@ -182,7 +182,16 @@ T24   srp_top, final stage, router  -59.3    -437       +2.8       0         1,6
       stopped after seven passes
 P24   srp_port, sign-off, early     +5.1     0          +6.4       0         0         74392 14,168       47_port_p24.rst
       break mended
+T25a  srp_top, global route on      -478.7   -112,365   -0.5       81        not run   n/a   n/a          48_top_t25.rst
+      P24's tree views, M2 and M4
+      narrowed over egr0's slice,
+      before repair (trial)
+T25b  srp_top, global route, M2 and -579.5   -50,032    -6.1       188       not run   n/a   n/a          48_top_t25.rst
+      M4 narrowed over egr0's
+      slice, before repair (trial)
+T25   srp_top, detailed route       -77.3    -322       +11.5      0         2,097     n/a   n/a          48_top_t25.rst
+      stopped after six passes
 ===== ============================= ======== ========== ========== ========= ========= ===== ============ =============================
 
 P13's figures are its sign-off run's, and P13b's the flow's final report. T9a to T9g used P13's placed partition views, whose clock is ideal. The cell counts exclude taps and macros. P5 gives its first step (no inferred clock gates) and P6 the cell count at synthesis; P6's area is the final design area with the three SRAMs. Run T2 repeats T1's cell count, which its stages did not recount. T3 and T4 give the cell count at synthesis and the timing after global route, before repair. T4 is the column placement trial in T3's record. T5 gives the final figures with extracted parasitics, the overflow of its first global route (cleared by the detailed router) and the standard cells of the final database without taps and fillers. P8 gives the partition's figures after its routed ECO, with P7's cell count at synthesis. T6 gives the final figures with extracted parasitics and the standard cells of the final database without taps and fillers; its first global route had no overflow. P9's figures are its routed figures before the ECO, whose database was lost. T7a to T7d and T7 give the timing after global route before its repair, and T7 the cell count at synthesis. T8 gives the figures after its repeater stage, before detailed placement failed. P10's sign-off found 81 nets without wires after its ECO, and P10b is the same database with the ECO applied again (``19_port_final.rst``). The FIELD_SLOTS choice and the cell
-counts at synthesis and placement are recorded in ``04_sizing.rst``. P14 gives the flow's final figures (the hold figure is FF's) with its cell count at synthesis. T10a and T10c give the timing after the clock tree's repair, on P13's routed views, with T9's cell count at synthesis. T11a to T11f give the timing after the clock tree's repair on P14's final views, the overflow of their global route (T11d and T11e of a 10-iteration trial on their tree) and the cell count at synthesis. P15 gives the flow's final figures, which equal P14's. T12a to T12e give the timing of the global route stage (T12a and R2 before its repair), the overflow of the first route and, where two are given, after the repair's incremental route, and the cell count at synthesis; their DRC figure is the detailed router's violations when it was stopped after three passes. T13 gives the global route before its repair, T14 after it, both with T12's cell count at synthesis. T15 gives the timing after the global route stage. REL1 gives the partition's flow figures, which equal P15's, and the top's global route stage after its repair, with the detailed router's violations when it was stopped. T16 gives the first global route before repair, with T12's cell count at synthesis. REL2 gives the partition's sign-off figures and the top's global route stage after its repair, the overflow of its first route and after the repair, and the detailed router's violations when it was stopped. T17 gives the global route stage after its repair, the overflow of its first route and after the repair, with T12's cell count at synthesis. P16 gives its global route before the stage's repair, in which it was stopped, with its cell count at synthesis. T18 gives the global route stage after its repair, the overflow of its first route and after the repair, with T12's cell count at synthesis. P17 gives the route stage's setup repair when it was stopped (endpoint TNS), the FF hold before that repair, and its cell count at synthesis. P18 gives the same figures on P17's placement and netlist, P20 on its own, and P20c on P20's placement. T19 gives the same figures as T18, with the detailed router's violations when it was stopped. P21 and P21b give their sign-off runs' setup and hold (hold at FF), the router's final violations, the cell count at synthesis and the final design area with the SRAMs. T20 gives the global route stage after its repair and the cell count at synthesis. T20b gives its sign-off run's setup and hold, the overflow after its first route's extra iterations, and the router's violations when it stopped after eleven passes. P22 gives its sign-off runs' setup and hold (hold at FF), the router's final violations, the cell count at synthesis and the final design area with the SRAMs. T21a gives no timing, since its partition views had no clock tree; it was stopped in its tree stage after the repeater stage's counts were read. T22a gives the timing after its tree stage, and was stopped in its first route's extra iterations. T21b, T21c and T23a give the global route stage before its repair and the overflow after the first route's extra iterations. T22 gives its final database's timing with the SDC read after the extracted parasitics (section 4 of its record), the overflow after its first route, and the router's violations when it stopped after nine passes; all six give the top's cell count at synthesis, as in T20b. P23 gives its sign-off runs' setup and hold (hold at FF), the router's final violations, the cell count of sign-off's synthesis and the final design area with the SRAMs. T24a gives the global route stage after its repair and the router's violations after its second pass, when it was stopped. T24b gives the tree stage's timing, after which it was stopped. T24 gives the flow's final report, with the SDC read after the extracted parasitics, the overflow after its first route, and the router's violations after its seventh pass; all three give the top's cell count at synthesis, as in T20b. P24 gives the same figures as P23.
+counts at synthesis and placement are recorded in ``04_sizing.rst``. P14 gives the flow's final figures (the hold figure is FF's) with its cell count at synthesis. T10a and T10c give the timing after the clock tree's repair, on P13's routed views, with T9's cell count at synthesis. T11a to T11f give the timing after the clock tree's repair on P14's final views, the overflow of their global route (T11d and T11e of a 10-iteration trial on their tree) and the cell count at synthesis. P15 gives the flow's final figures, which equal P14's. T12a to T12e give the timing of the global route stage (T12a and R2 before its repair), the overflow of the first route and, where two are given, after the repair's incremental route, and the cell count at synthesis; their DRC figure is the detailed router's violations when it was stopped after three passes. T13 gives the global route before its repair, T14 after it, both with T12's cell count at synthesis. T15 gives the timing after the global route stage. REL1 gives the partition's flow figures, which equal P15's, and the top's global route stage after its repair, with the detailed router's violations when it was stopped. T16 gives the first global route before repair, with T12's cell count at synthesis. REL2 gives the partition's sign-off figures and the top's global route stage after its repair, the overflow of its first route and after the repair, and the detailed router's violations when it was stopped. T17 gives the global route stage after its repair, the overflow of its first route and after the repair, with T12's cell count at synthesis. P16 gives its global route before the stage's repair, in which it was stopped, with its cell count at synthesis. T18 gives the global route stage after its repair, the overflow of its first route and after the repair, with T12's cell count at synthesis. P17 gives the route stage's setup repair when it was stopped (endpoint TNS), the FF hold before that repair, and its cell count at synthesis. P18 gives the same figures on P17's placement and netlist, P20 on its own, and P20c on P20's placement. T19 gives the same figures as T18, with the detailed router's violations when it was stopped. P21 and P21b give their sign-off runs' setup and hold (hold at FF), the router's final violations, the cell count at synthesis and the final design area with the SRAMs. T20 gives the global route stage after its repair and the cell count at synthesis. T20b gives its sign-off run's setup and hold, the overflow after its first route's extra iterations, and the router's violations when it stopped after eleven passes. P22 gives its sign-off runs' setup and hold (hold at FF), the router's final violations, the cell count at synthesis and the final design area with the SRAMs. T21a gives no timing, since its partition views had no clock tree; it was stopped in its tree stage after the repeater stage's counts were read. T22a gives the timing after its tree stage, and was stopped in its first route's extra iterations. T21b, T21c and T23a give the global route stage before its repair and the overflow after the first route's extra iterations. T22 gives its final database's timing with the SDC read after the extracted parasitics (section 4 of its record), the overflow after its first route, and the router's violations when it stopped after nine passes; all six give the top's cell count at synthesis, as in T20b. P23 gives its sign-off runs' setup and hold (hold at FF), the router's final violations, the cell count of sign-off's synthesis and the final design area with the SRAMs. T24a gives the global route stage after its repair and the router's violations after its second pass, when it was stopped. T24b gives the tree stage's timing, after which it was stopped. T24 gives the flow's final report, with the SDC read after the extracted parasitics, the overflow after its first route, and the router's violations after its seventh pass; all three give the top's cell count at synthesis, as in T20b. P24 gives the same figures as P23. T25a and T25b give the global route before its repair and the overflow after the first route's 30 extra iterations. T25 gives the global route stage after its repair, the overflow after its first route, and the router's violations after its sixth pass.
