@@ -11,9 +11,10 @@ open_top_stage 7_repeaters.odb
 # line keep-outs and shorts on M2 to M4) over egr0's slice, where the slice's
 # cells stand abutted under u_port2's ingress pins and the buses from the
 # west peel off into them. Those cells are legalised with a site of padding
-# on each side. Narrowing M2 and M4 there in global route instead sent
-# ing2's bus over u_port2 on M6, overflowed it and took 442 ps from
-# ing3_data's span across it (trial T25a).
+# on each side, though run T25 still left 2,097 violations there after six
+# passes (T24: 1,710). Narrowing M2 and M4 there in global route instead
+# sent ing2's bus over u_port2 on M6, overflowed it and took 442 ps from
+# ing3_data's span across it (trial T25b).
 set slice_pad_margin 4.0
 set slice_pad_sites  1
 set block [ord::get_db_block]
