@@ -35,8 +35,8 @@ The picture is T25's top after its detailed route was stopped.
   40 ps instead of 20 ps (T24: 83.4 ps early in sign-off). The registers
   that drive the partitions' rst_n pins now join the set (1,165 cells).
 * T24's largest VDD drop (2.39%) lay at the sixth delay stage of a column
-  leaf, where six stages stood 2 um apart in one row between two M5
-  straps 10.8 um apart, on one pair of 0.018 um rails. Each delay stage now
+  leaf, whose stages stood 2 um apart in one row on one pair of 0.018 um
+  rails. That this caused the drop is inferred, not measured. Each delay stage now
   stands two rows above the one before, on a rail pair of its own.
 
 2. Trials T25a and T25b

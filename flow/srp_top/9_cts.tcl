@@ -229,10 +229,10 @@ proc leaf_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Each delay stage of a leaf stands on a rail pair of its own. In one row
-# 2 um apart, the six stages of a column leaf shared 12 um of the 0.018 um
-# M1 and M2 rails between two straps, and the top's largest VDD drop (2.39%
-# against its 2.1% share in run T24) lay at the last of them.
+# Each delay stage of a leaf stands on a rail pair of its own. Placed 2 um
+# apart in one row, the stages of a column leaf shared one pair of 0.018 um
+# M1 and M2 rails, and the top's largest VDD drop (2.39% against its 2.1%
+# share in run T24) lay at the sixth of them.
 proc trim_leaves {arrivals first_level prefix {port_registers {}}} {
   global leaf_limit port_leaf_limit balance_limit clock_delay_buffer feed_offset
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
